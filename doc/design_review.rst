@@ -124,16 +124,18 @@ Plan review
      - medium
      - Each way is mirrored so that its read pins face the tag macro,
        about 80 um at worst.
-     - Floorplan check in CI for macro orientation (passes); S2 paths
-       in the placed timing report (runs/, placement record)
+     - Superseded by layout finding L1: macros now stand upright, and
+       the floorplan check holds each way's pin edge toward the tag
+       macro (passes)
    * - R12
      - With the origin on a track, rotated macro pins fell 12 nm off the
        M5 tracks and every pin needed off-grid access.
      - medium
      - Origin at 0.024 um modulo 0.048 in R90 and on the 0.048 um grid in
        R270.
-     - Floorplan check in CI of pin-to-track alignment, seen to fail on
-       a shifted macro (passes); clean pin access (planned)
+     - Superseded by layout finding L1: standing macros put their pin
+       centres on M4 tracks, which the floorplan check in CI measures and
+       is seen to fail on a shifted macro (passes)
    * - R13
      - A bump array centred on the die left one bump row inside the
        85 um core. One row of point sources scales to 4.7 to 6.1% drop
@@ -336,3 +338,31 @@ are open are listed in signoff/pending.
      - Open. INIT and INVALIDATE releasing the queue's stream first is
        the planned fix.
      - planned
+
+Layout findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - L1
+     - Detailed routing of the rotated floorplan stopped in pin access
+       (DRT-0073 on every rotated orientation of all three macro types).
+       Each macro pin is a 24 nm square on M4 inside an M4 obstruction
+       over the whole macro, and the only via onto it (VIA45) has an M4
+       enclosure 46 nm long in the M4 direction, which on a rotated
+       macro runs along the pin edge into the obstruction.
+     - high
+     - Fixed. The core is 90.18 um tall, so every macro stands upright
+       (R0 or MY) with its pins reached by M4 wires along their tracks,
+       and every origin sits on the 48 nm grid that puts the pins on M4
+       tracks. The specification's floorplan section gives the order.
+     - Floorplan check in CI (passes); pin access and detailed routing
+       in runs/, layout record
+

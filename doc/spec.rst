@@ -603,48 +603,61 @@ first synthesis fixed the real outline. At 16 streams the cells take
 8,409 um2 at their scan-flop size, so the core is 33,110 um2 and the die
 369.36 um by 92.34 um (runs/, placement record).
 
-The 256x128 macros are 84 um long, too tall to stand in an 85 um core,
-so all macros lie on their side in two rows with their pins facing a
-central channel. The north row uses the R90 family and the south row the
-R270 family.
+The plan laid the 256x128 macros on their side, since at 84 um they
+were too tall to stand in an 85 um core. The first synthesis made the
+core 90.18 um tall, and rotated macros turned out to have no pin access
+(design review, layout finding L1): each pin is a 24 nm square on M4
+inside an obstruction that covers the whole macro on M1 to M4, and the
+only via onto it has an M4 enclosure 46 nm long in the M4 direction,
+which for a rotated macro runs along the pin edge into the obstruction.
+So every macro stands upright, R0 or MY, with its pins on a vertical
+edge reached by M4 wires along their own tracks, and 3 um of rows
+above and below the 84 um macros.
 
 .. list-table::
    :header-rows: 1
 
-   * - Row
-     - West to east
-     - Width used
-   * - North
-     - ``u_way0``, ``u_tag``, ``u_way1``, ``u_desc0``
-     - 84 + 42 + 84 + 84 = 294 um
-   * - South
-     - ``u_way2``, ``u_cpl``, ``u_way3``, ``u_desc1``
-     - 84 + 21.6 + 84 + 84 = 274 um
+   * - West to east
+     - Orientation
+     - Pin edge faces
+   * - Register, test and reset logic (20 um)
+     -
+     -
+   * - ``u_way2``, then ``u_way0``
+     - MY
+     - East, the lookup channel
+   * - Lookup channel (93.6 um) with ``u_tag`` at its foot and ``u_cpl``
+       at its head
+     - R0
+     - West, the channel's west half
+   * - ``u_way1``, then ``u_way3``
+     - R0
+     - West, the lookup channel
+   * - Miss, write-back, notification and prefetch logic (140.4 um)
+     -
+     -
+   * - ``u_desc1``, then ``u_desc0``
+     - R0
+     - West, the prefetch logic
 
-The north row leaves 46 um for five gaps (both ends and three between
-macros), about 9 um each, so a halo can be at most about 9 um. A strip of
-about 5 um between each row and the die edge carries the port buffers,
-and routes reach the pins over the macros on M5 to M7, since the macros
-block M1 to M4. That leaves a channel of ``85 - 2 x 5 - 2 x 16.72 = 41.6``
-um between the rows.
+The lookup channel takes 40% of the width that the macros leave between
+the way columns and the descriptor banks. Macros that stand back to
+back are two keep-outs (4.32 um) apart, so no row and no core grid lies
+between them. Ways 2 and 3 and descriptor bank 0 face the back of
+another macro and reach the logic over it on M5 to M7, which the macros
+leave free. A way's 128 read pins fill the lowest 37 um of its pin edge,
+so the tag macro stands at the foot of the channel next to them; the
+completion macro stands at its head, near the front-end completion pins.
+Read data travels at most about 47 um from ways 0 and 1 and 68 um from
+ways 2 and 3 to the tag macro's centre (floorplan check).
 
-The lookup logic sits in the channel between the four ways, with the tag
-macro at its centre and the completion macro below it. A 256x128 macro
-has all its pins on one long edge, and its 128 read pins fill only the
-37 um at one end. Each way therefore takes the mirrored orientation that
-puts that end next to the tag macro, with its bits running in the same
-direction as the other ways. Way data then travels at most about 80 um to
-the way select, against about 126 um without mirroring. Prefetch logic
-sits at the east end between the descriptor banks, and test, registers
-and reset logic at the west end near the test pins.
-
-A rotated macro's pin centres must land on M5 tracks. For the plain
-rotations that puts the origin at 0.024 um modulo 0.048 in R90 and on the
-0.048 um grid in R270. Mirroring swaps the two, so MXR90 takes the
-0.048 um grid and MYR90 the 0.024 um offset. The floorplan stage places
-each macro by that rule and the floorplan check measures the pin centres
-themselves, so a wrong rule shows as pins off their tracks. The macro's M4 supply pins then run north-south and are joined
-from M6 straps through stacked vias.
+A standing macro's pins sit 60 nm plus multiples of 288 nm above its
+origin, and the M4 tracks 12 nm plus multiples of 48 nm above the die's.
+The floorplan stage therefore puts every macro origin on the 48 nm grid,
+and the floorplan check measures the pin centres themselves. The
+macros' M4 supply stripes run east-west; a macro grid lays M5 straps
+across them and joins those to the core grid's M8 straps through
+stacked vias.
 
 .. list-table::
    :header-rows: 1
@@ -666,12 +679,14 @@ from M6 straps through stacked vias.
        ``trst_n``, ``tms``, ``tdi``, ``tdo``
      - 39
 
-Along each edge the pins follow the data flow: front-end request,
-response and completion pins over the lookup channel, descriptor pins
-toward the prefetch logic in the east, and register pins toward the
-register logic in the west. On the south edge the context port sits
-under the lookup channel, the descriptor port toward the east and the
-used-descriptor port near the completion macro. The 616 south pins on
+Along each edge the pins follow the data flow: front-end request and
+response pins over the west ways and the west half of the lookup
+channel, clocks and resets at its centre, completion and notification
+pins over its east half and the east ways, descriptor pins over the
+prefetch logic, and register pins over the register logic in the west.
+On the south edge the context port sits under the west ways and the
+channel, the used-descriptor port under its east half and the east
+ways, and the descriptor port under the prefetch logic. The 616 south pins on
 340 um need an average pitch of 0.55 um, which is easy on M5. A check in
 CI holds the placed design to the utilization, keep-outs, pin sides,
 macro orientation, chains and routing layers.

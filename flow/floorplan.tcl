@@ -61,16 +61,23 @@ set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 puts [format "qcc outline: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core utilization %.1f%%" \
     $cell_area $macro_area $die_width $die_height [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
-# macro rows
-# Every macro lies on its side with its pin edge facing the central channel: the north row
-# in the R90 family, the south row in the R270 family. Ways 0 and 2 sit west of the tag and
-# completion macros, ways 1 and 3 east of them, and each way takes the mirrored orientation
-# that brings its read-data end (the first 37 um of the pin edge) next to the centre. The
-# descriptor banks close both rows at the east end of the core.
+# macro columns
+# The core is 90.18 um tall, so every macro stands upright with its M4 pins on a
+# vertical edge, reached by M4 wires in their preferred direction. Rotated macros cannot
+# be reached: their pins are 24 nm squares on M4 inside a full-macro M4 obstruction, and
+# the only via to them (VIA45) has an M4 enclosure 46 nm long along the edge, so every
+# access point overlaps the obstruction (router message DRT-0073 on every rotated orientation).
+#
+# West to east: register, test and reset logic; ways 2 and 0 with their pins facing east;
+# the lookup channel with the tag macro at its foot and the completion macro at its head;
+# ways 1 and 3 with their pins facing west; the miss, write-back, notification and
+# prefetch logic; descriptor banks 1 and 0 with their pins facing west. Ways 2 and 3 and
+# descriptor bank 0 stand behind another macro, two keep-outs from its back, and reach the
+# logic over it on M5 to M7. Read data leaves a way over the lowest 37 um of its pin edge.
 set keepout_x 2.16
 set keepout_y 1.08
-set edge_strip 5.0
 set macro_gap [expr {2 * $keepout_x}]
+set edge_strip 5.0
 
 proc find_macro {unit} {
     foreach inst [[ord::get_db_block] getInsts] {
@@ -81,80 +88,82 @@ proc find_macro {unit} {
     error "no macro for $unit"
 }
 
-proc lying_width {unit} {
-    return [expr {double([[[find_macro $unit] getMaster] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
-proc lying_height {unit} {
+proc macro_width {unit} {
     return [expr {double([[[find_macro $unit] getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# x positions, built from the east end
-# Neighbours in a row stand two keep-outs apart, so no cell and no strap fits between them.
-set desc_left [expr {$core_right - [lying_width u_desc0]}]
-set way1_left [expr {$desc_left - $macro_gap - [lying_width u_way1]}]
-set tag_left [expr {$way1_left - $macro_gap - [lying_width u_tag]}]
-set way0_left [expr {$tag_left - $macro_gap - [lying_width u_way0]}]
-set centre [expr {$tag_left + [lying_width u_tag] / 2}]
-set cpl_left [expr {$centre - [lying_width u_cpl] / 2}]
-set west_minimum 15.0
-if {$way0_left - $core_left < $west_minimum} {
-    error [format "macro rows need %.1f um more width for the west logic" [expr {$west_minimum - ($way0_left - $core_left)}]]
+proc macro_height {unit} {
+    return [expr {double([[[find_macro $unit] getMaster] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# y positions: both rows keep their pin edges on one line
-proc snap_to_row {y} {
-    global core_bottom row_height
-    return [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
+set way_width [macro_width u_way0]
+set way_height [macro_height u_way0]
+if {$way_height + 2 * $keepout_y > $core_top - $core_bottom} {
+    error [format "a standing 256x128 macro needs a core of %.2f um, not %.2f" \
+        [expr {$way_height + 2 * $keepout_y}] [expr {$core_top - $core_bottom}]]
 }
-set north_pin_edge [snap_to_row [expr {$die_height - $edge_strip - [lying_height u_way0]}]]
-set south_bottom [snap_to_row $edge_strip]
+
+# x positions
+# The west logic takes 20 um. The lookup channel is as wide as the three logic areas allow
+# after the macros, at 40% of the core width between the way columns.
+set west_width 20.0
+set way2_left [expr {$core_left + $west_width}]
+set way0_left [expr {$way2_left + $way_width + $macro_gap}]
+set desc0_left [expr {$core_right - [macro_width u_desc0]}]
+set desc1_left [expr {$desc0_left - $macro_gap - [macro_width u_desc1]}]
+set logic_width [expr {$desc1_left - ($way0_left + $way_width) - 2 * $way_width - $macro_gap}]
+set channel_width [expr {0.4 * $logic_width}]
+set way1_left [expr {$way0_left + $way_width + $channel_width}]
+set way3_left [expr {$way1_left + $way_width + $macro_gap}]
+set centre [expr {($way0_left + $way_width + $way1_left) / 2}]
+set tag_left [expr {$centre - [macro_width u_tag] / 2}]
+set cpl_left [expr {$centre - [macro_width u_cpl] / 2}]
+
+# y positions
+# A macro's origin goes on the 48 nm grid, which puts every pin centre on an M4 track
+# (pins at 60 nm plus multiples of 288 nm, tracks at 12 nm plus multiples of 48 nm).
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+set m4_origin [expr {double([lindex [$m4_grid getGridPatternY 0] 0]) / $dbu}]
+set m4_pitch [expr {double([lindex [$m4_grid getGridPatternY 0] 2]) / $dbu}]
+proc snap_to_m4 {y} {
+    global m4_pitch
+    return [expr {round($y / $m4_pitch) * $m4_pitch}]
+}
+set way_bottom [snap_to_m4 [expr {($core_bottom + $core_top - $way_height) / 2}]]
+set tag_bottom [snap_to_m4 $edge_strip]
+set cpl_bottom [snap_to_m4 [expr {$die_height - $edge_strip - [macro_height u_cpl]}]]
 
 set placements [list \
-    u_way0  $way0_left $north_pin_edge R90 \
-    u_tag   $tag_left  $north_pin_edge R90 \
-    u_way1  $way1_left $north_pin_edge MXR90 \
-    u_desc0 $desc_left $north_pin_edge R90 \
-    u_way2  $way0_left $south_bottom MYR90 \
-    u_cpl   $cpl_left  $south_bottom R270 \
-    u_way3  $way1_left $south_bottom R270 \
-    u_desc1 $desc_left $south_bottom MYR90]
+    u_way2  $way2_left  $way_bottom MY \
+    u_way0  $way0_left  $way_bottom MY \
+    u_tag   $tag_left   $tag_bottom R0 \
+    u_cpl   $cpl_left   $cpl_bottom R0 \
+    u_way1  $way1_left  $way_bottom R0 \
+    u_way3  $way3_left  $way_bottom R0 \
+    u_desc1 $desc1_left $way_bottom R0 \
+    u_desc0 $desc0_left $way_bottom R0]
 
-# Rotated macros have their M4 pins on a horizontal edge, reached from M5. Every pin centre
-# must sit on an M5 track, so each macro is moved west to the nearest position that puts
-# its first pin on one and then all of its pins are checked.
-set m5_grid [$block findTrackGrid [$tech findLayer M5]]
-set m5_origin [lindex [$m5_grid getGridPatternX 0] 0]
-set m5_pitch [lindex [$m5_grid getGridPatternX 0] 2]
-
-proc pin_track_offset {inst} {
-    global m5_origin m5_pitch
-    set worst 0
+# Every signal pin centre must sit on an M4 track; the placement is checked pin by pin.
+proc pins_off_track {inst} {
+    global m4_origin m4_pitch dbu
+    set origin [expr {round($m4_origin * $dbu)}]
+    set pitch [expr {round($m4_pitch * $dbu)}]
+    set off 0
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
         set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set offset [expr {($x - $m5_origin) % $m5_pitch}]
-        if {$offset > $worst} { set worst $offset }
+        if {(([$box yMin] + [$box yMax]) / 2 - $origin) % $pitch != 0} { incr off }
     }
-    return $worst
+    return $off
 }
 
 foreach {unit left bottom orientation} $placements {
     set inst [find_macro $unit]
     $inst setOrient $orientation
     $inst setLocation [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}]
-    set first [lindex [$inst getITerms] 0]
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { set first $iterm; break }
-    }
-    set box [$first getBBox]
-    set offset [expr {(([$box xMin] + [$box xMax]) / 2 - $m5_origin) % $m5_pitch}]
-    set location [$inst getLocation]
-    $inst setLocation [expr {[lindex $location 0] - $offset}] [lindex $location 1]
     $inst setPlacementStatus FIRM
-    if {[pin_track_offset $inst] != 0} {
-        error "[$inst getName] has pins off the M5 tracks in $orientation"
+    if {[pins_off_track $inst] != 0} {
+        error "[$inst getName] has [pins_off_track $inst] pins off the M4 tracks in $orientation"
     }
 }
 
@@ -169,11 +178,11 @@ tapcell -distance 25 \
     -halo_width_y $keepout_y
 
 # pins
-# North: registers at the west end, front-end requests and responses over the ways,
-# clocks and resets at the centre, completions and notifications east of them and
-# descriptors over descriptor bank 0. South: the context port under the ways, used
-# writes around the completion macro and descriptor reads under descriptor bank 1.
-# West: scan and TAP.
+# North: registers over the west logic, front-end requests and responses over ways 2 and
+# 0 and the west half of the lookup channel, clocks and resets at its centre, completions
+# and notifications over its east half and ways 1 and 3, and descriptors over the prefetch
+# logic. South: the context port under the west ways and channel, used writes under the
+# east half and descriptor reads under the prefetch logic. West: scan and TAP.
 proc ports {args} {
     set names {}
     foreach pattern $args {
@@ -188,26 +197,25 @@ proc edge_region {side from to} {
     return [format "%s:%.2f-%.2f" $side $from $to]
 }
 
-set way1_right [expr {$way1_left + [lying_width u_way1]}]
-set desc_right [expr {$desc_left + [lying_width u_desc0]}]
+set way3_right [expr {$way3_left + $way_width}]
 
 set_io_pin_constraint -group -order -pin_names [ports axil_*] \
-    -region [edge_region top $core_left $way0_left]
+    -region [edge_region top $core_left $way2_left]
 set_io_pin_constraint -group -order -pin_names [ports fe_req_* fe_rsp_*] \
-    -region [edge_region top $way0_left [expr {$centre - 6}]]
+    -region [edge_region top $way2_left [expr {$centre - 6}]]
 set_io_pin_constraint -group -order -pin_names {core_clk core_rst_n reg_clk reg_rst_n} \
     -region [edge_region top [expr {$centre - 6}] [expr {$centre + 6}]]
 set_io_pin_constraint -group -order -pin_names [ports fe_cpl_* ntf_*] \
-    -region [edge_region top [expr {$centre + 6}] $way1_right]
+    -region [edge_region top [expr {$centre + 6}] $way3_right]
 set_io_pin_constraint -group -order -pin_names [ports fe_desc_*] \
-    -region [edge_region top $desc_left $desc_right]
+    -region [edge_region top $way3_right $core_right]
 
 set_io_pin_constraint -group -order -pin_names [ports dma_ctx_*] \
-    -region [edge_region bottom $way0_left $cpl_left]
+    -region [edge_region bottom $way2_left $centre]
 set_io_pin_constraint -group -order -pin_names [ports dma_wb_*] \
-    -region [edge_region bottom $cpl_left $way1_right]
+    -region [edge_region bottom $centre $way3_right]
 set_io_pin_constraint -group -order -pin_names [ports dma_pf_*] \
-    -region [edge_region bottom $desc_left $desc_right]
+    -region [edge_region bottom $way3_right $core_right]
 
 set_io_pin_constraint -group -order -pin_names [ports scan_en test_mode scan_in* scan_out* tck trst_n tms tdi tdo] \
     -region left:*

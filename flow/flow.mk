@@ -71,12 +71,12 @@ FLOW_CHECK_DB ?= 3_place.odb
 floorplan-check: $(FLOW_BUILD)/$(FLOW_CHECK_DB)
 	FLOW_DB=$(FLOW_CHECK_DB) $(flow_openroad) scripts/check_floorplan.tcl
 
-# The shifted macro moves u_way1 by 12 nm, off its M5 tracks. The check must fail, and on
+# The shifted macro moves u_way1 by 12 nm, off its M4 tracks. The check must fail, and on
 # that item, not on a crash or another item.
 floorplan-check-shifted: $(FLOW_BUILD)/$(FLOW_CHECK_DB)
 	FLOW_DB=$(FLOW_CHECK_DB) FLOW_CASE=tests/cases/shifted_macro.tcl $(flow_openroad) \
 	    scripts/check_floorplan.tcl > $(FLOW_BUILD)/floorplan_check_shifted.log 2>&1; test $$? -ne 0
-	grep "FAIL  u_way1.u_ram signal pins on M5 tracks" $(FLOW_BUILD)/floorplan_check_shifted.log
+	grep "FAIL  u_way1.u_ram signal pins on M4 tracks" $(FLOW_BUILD)/floorplan_check_shifted.log
 	grep "check_floorplan: 1 failed" $(FLOW_BUILD)/floorplan_check_shifted.log
 
 # Stages after placement run on eight threads. Detailed routing depends on the thread

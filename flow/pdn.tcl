@@ -31,18 +31,19 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grid
-# The core grid stops at each macro's halo. Across a row the halo equals the placement
-# keep-out, so the halos of neighbouring macros meet and leave no sliver of core grid
-# between them. Above and below it is half the keep-out, because at the full keep-out
+# The core grid stops at each macro's halo. Beside a macro the halo equals the placement
+# keep-out, so the halos of macros standing back to back meet and leave no sliver of core
+# grid between them. Above and below it is half the keep-out, because at the full keep-out
 # pdngen trims the first rail beyond it and then stops on the channel that leaves. The
-# rotated macros' M4 supply stripes run north-south, so the macro grid lays M6 straps across
-# them and joins them to M4 below and to the M9 straps above through stacked vias. M8 is
-# kept off the macros because its wide straps would sit across those stacks.
+# standing macros' M4 supply stripes run east-west, so the macro grid lays M5 straps across
+# them and joins them to the core grid's M8 straps, which cross every macro, through
+# stacked vias at the deck's cut pitch. The straps start 0.6 um inside the macro and end
+# before its stripes do, so no strap crowds the pin edge or hangs past a stripe's end.
 define_pdn_grid -name macros -macro -voltage_domains CORE -default \
-    -orient {R90 R270 MXR90 MYR90} -halo {2.16 0.54 2.16 0.54} -obstructions {M8}
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
-add_pdn_connect -grid macros -layers {M4 M6} -cut_pitch {0.08 0.08}
-add_pdn_connect -grid macros -layers {M6 M9} -cut_pitch {0.114 0.114}
+    -orient {R0 MY} -halo {2.16 0.54 2.16 0.54}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114}
 
 pdngen
 

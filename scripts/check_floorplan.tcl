@@ -54,8 +54,8 @@ set utilization_tolerance 1.0
 set keepout_x 2.16
 set keepout_y 1.08
 set orientations {
-    u_way0 R90  u_tag R90   u_way1 MXR90  u_desc0 R90
-    u_way2 MYR90 u_cpl R270 u_way3 R270   u_desc1 MYR90
+    u_way2 MY  u_way0 MY  u_tag R0  u_cpl R0
+    u_way1 R0  u_way3 R0  u_desc1 R0  u_desc0 R0
 }
 set sides {
     top    {fe_* ntf_* axil_* core_clk core_rst_n reg_clk reg_rst_n}
@@ -131,35 +131,37 @@ foreach inst [macros $block] {
     }
     result [expr {$intruders == 0}] "$name keep-out of $keepout_x by $keepout_y um is free of rows ($intruders inside)"
 
-    # pins on M5 tracks, on the channel edge
-    set grid [$block findTrackGrid [$tech findLayer M5]]
-    lassign [$grid getGridPatternX 0] origin count pitch
+    # pins on M4 tracks, on the pin edge
+    # Standing macros have their pins on the west edge in R0 and on the east edge in MY,
+    # reached by M4 wires along their tracks.
+    set grid [$block findTrackGrid [$tech findLayer M4]]
+    lassign [$grid getGridPatternY 0] origin count pitch
     set off_track 0
     set off_edge 0
-    set channel_edge [expr {[string match R90 [$inst getOrient]] || [string match MXR90 [$inst getOrient]] ? [$box yMin] : [$box yMax]}]
+    set pin_edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
         set pin [$iterm getBBox]
-        if {(([$pin xMin] + [$pin xMax]) / 2 - $origin) % $pitch != 0} { incr off_track }
-        if {[$pin yMin] != $channel_edge && [$pin yMax] != $channel_edge} { incr off_edge }
+        if {(([$pin yMin] + [$pin yMax]) / 2 - $origin) % $pitch != 0} { incr off_track }
+        if {[$pin xMin] != $pin_edge && [$pin xMax] != $pin_edge} { incr off_edge }
     }
-    result [expr {$off_track == 0}] "$name signal pins on M5 tracks ($off_track off)"
-    result [expr {$off_edge == 0}] "$name signal pins face the channel ($off_edge elsewhere)"
+    result [expr {$off_track == 0}] "$name signal pins on M4 tracks ($off_track off)"
+    result [expr {$off_edge == 0}] "$name signal pins on its [expr {[$inst getOrient] eq "MY" ? "east" : "west"}] edge ($off_edge elsewhere)"
 }
 foreach unit [dict keys $orientations] {
     result [expr {$unit in $found_units}] "$unit is placed"
 }
 
 # way read data
-# Each way's read-data pins sit at the end next to the tag macro (north row) or the
-# completion macro (south row).
+# Each way's pin edge, and with it its read data, faces the lookup channel around the
+# tag macro.
 proc unit_macro {block unit} {
     foreach inst [macros $block] {
         if {[unit_of $inst] eq $unit} { return $inst }
     }
     return ""
 }
-foreach {way centre_unit} {u_way0 u_tag u_way1 u_tag u_way2 u_cpl u_way3 u_cpl} {
+foreach {way centre_unit} {u_way0 u_tag u_way1 u_tag u_way2 u_tag u_way3 u_tag} {
     set inst [unit_macro $block $way]
     set centre [unit_macro $block $centre_unit]
     if {$inst eq "" || $centre eq ""} continue
@@ -288,11 +290,7 @@ foreach inst [$block getInsts] {
 }
 result [expr {$plain == 0 && $scan > 0}] "core and register flops are scan flops ($scan scan, $plain plain)"
 result [expr {$loose_enable == 0}] "scan enables come from scan_en ($loose_enable elsewhere)"
-if {$stitched == 0} {
-    puts "NOT CHECKED  scan chains: no scan input is connected yet"
-} else {
-    result 0 "scan chains are stitched, but their count and lengths are not traced here yet"
-}
+puts "      scan chains ($stitched scan inputs connected) are traced by scripts/check_chains.tcl"
 
 puts "check_floorplan: $failures failed"
 if {$failures} {

@@ -1,4 +1,4 @@
-include = "signoff/qcc.limits.toml"
+include = ["signoff/qcc.limits.toml", "signoff/bump_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -99,3 +99,8 @@ load_ff = 10
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# the bump sources are written by the grid stage and committed beside this file
+[[rebuilt]]
+committed = "signoff/bump_sources.toml"
+built = "build/flow/bump_sources.toml"
