@@ -2,14 +2,20 @@
 
 FLOW_BUILD   ?= build/flow
 CHECKS_BUILD ?= build/checks
-CHECK_VT_DB     ?= 4_place.odb
-CHECK_CHAINS_DB ?= 4_stitch.odb
+CHECK_VT_DB     ?= 6_final.odb
+CHECK_CHAINS_DB ?= 6_final.odb
 
 checks_openroad = FLOW_BUILD=$(abspath $(FLOW_BUILD)) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 2
 
-.PHONY: checks check-four-state check-four-state-bad check-vt check-vt-bad check-chains check-chains-bad
+.PHONY: checks check-four-state check-four-state-bad check-vt check-vt-bad check-chains check-chains-bad \
+        check-scan-shift check-scan-shift-bad check-floorplan-final
 
-checks: check-four-state check-four-state-bad check-vt check-vt-bad check-chains check-chains-bad
+checks: check-four-state check-four-state-bad check-vt check-vt-bad check-chains check-chains-bad \
+        check-scan-shift check-scan-shift-bad check-floorplan-final
+
+# floorplan, utilization and layer targets on the routed database
+check-floorplan-final: $(FLOW_BUILD)/6_final.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) floorplan-check FLOW_CHECK_DB=6_final.odb
 
 # four-state simulation through reset
 check-four-state:
@@ -46,3 +52,18 @@ check-chains-bad: $(FLOW_BUILD)/$(CHECK_CHAINS_DB)
 	    > $(CHECKS_BUILD)/check_chains_bad.log 2>&1; test $$? -ne 0
 	grep "check_chains: FAIL  chain [0-9]* broken after [0-9]* flops" $(CHECKS_BUILD)/check_chains_bad.log
 	grep "check_chains: FAIL  [0-9]* scan flops on no chain" $(CHECKS_BUILD)/check_chains_bad.log
+
+# scan shift through every chain of the netlist
+SCAN_SHIFT_NETLIST ?= $(FLOW_BUILD)/6_final.v
+
+check-scan-shift: $(SCAN_SHIFT_NETLIST)
+	SCAN_SHIFT_BUILD=$(CHECKS_BUILD)/scan_shift scripts/scan_shift.sh $(SCAN_SHIFT_NETLIST)
+
+# One scan flop has its SI pin tied low, so its chain shifts a constant. The check must
+# fail and name that chain.
+check-scan-shift-bad: $(SCAN_SHIFT_NETLIST)
+	mkdir -p $(CHECKS_BUILD)/scan_shift_bad
+	SCAN_SHIFT_BUILD=$(CHECKS_BUILD)/scan_shift_bad scripts/scan_shift.sh $(SCAN_SHIFT_NETLIST) tests/cases/tied_scan_input.py \
+	    > $(CHECKS_BUILD)/scan_shift_bad/check.log 2>&1; test $$? -ne 0
+	grep "scan_shift: *[0-9]* *- *- FAIL, stuck at [01]$$" $(CHECKS_BUILD)/scan_shift_bad/check.log
+	grep "scan_shift: FAIL, 1 of 16 chains do not shift, chain [0-9]*$$" $(CHECKS_BUILD)/scan_shift_bad/check.log

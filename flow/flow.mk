@@ -106,6 +106,9 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_global_route.odb flow/route.tcl
 	$(backend_openroad) -log $(FLOW_BUILD)/6_route.log flow/route.tcl
 	$(FLOW_MAKE) flow-timing-built FLOW_DB=6_final.odb
 
+$(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
+	test -f $@
+
 # slack of every mode with the clock trees propagated
 flow-timing-built:
 	mkdir -p $(FLOW_BUILD)/reports

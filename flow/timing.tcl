@@ -13,12 +13,18 @@ set findings [sta::redirect_string_end]
 
 # constraint gate
 # Any warning from the constraints or from check_setup stops the flow, with two known
-# exceptions. Until the chains are stitched the open scan inputs have no check. And an ICG
+# exceptions. Scan inputs have no check until the chains are stitched, nor after it behind a
+# gate held open. And an ICG
 # whose SE or ENA is held high passes no rising edge in OpenSTA, so the registers behind it
-# show as unconstrained in shift mode although sign-off times them.
+# show as unconstrained in shift mode although sign-off times them, and so do the scan
+# outputs that such a register drives.
 proc gate_held_open {endpoint} {
     set pin [get_pins $endpoint]
     set clock_pin [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK]
+    return [clock_gate_held_open $clock_pin]
+}
+
+proc clock_gate_held_open {clock_pin} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
         if {![llength $driver]} { return 0 }
@@ -36,6 +42,22 @@ proc gate_held_open {endpoint} {
     return 0
 }
 
+proc output_behind_open_gate {port} {
+    set net [get_nets -quiet $port]
+    for {set depth 0} {$depth < 16 && [llength $net]} {incr depth} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} { return 0 }
+        set cell [get_full_name [get_cells -of_objects $driver]]
+        if {[llength [get_pins -quiet $cell/CLK]]} {
+            return [clock_gate_held_open [get_pins $cell/CLK]]
+        }
+        set input [get_pins -quiet $cell/A]
+        if {![llength $input]} { return 0 }
+        set net [get_nets -quiet -of_objects $input]
+    }
+    return 0
+}
+
 set problems {}
 set open_scan_inputs 0
 set behind_open_gates 0
@@ -46,6 +68,8 @@ foreach line [split $findings "\n"] {
     } elseif {[regexp {unconstrained endpoints\.$} $item] || $item eq ""} {
         continue
     } elseif {[regexp {^\S+/D$} $item] && [gate_held_open $item]} {
+        incr behind_open_gates
+    } elseif {[regexp {^scan_out\[\d+\]$} $item] && [output_behind_open_gate $item]} {
         incr behind_open_gates
     } else {
         lappend problems $line
