@@ -79,7 +79,7 @@ floorplan-check-shifted: $(FLOW_BUILD)/$(FLOW_CHECK_DB)
 	grep "FAIL  u_way1.u_ram signal pins on M4 tracks" $(FLOW_BUILD)/floorplan_check_shifted.log
 	grep "check_floorplan: 1 failed" $(FLOW_BUILD)/floorplan_check_shifted.log
 
-# Stages after placement run on eight threads. Detailed routing depends on the thread
+# Stages after placement run on eight threads. Repair and routing depend on the thread
 # count, so it is fixed here rather than taken from the machine.
 FLOW_BACKEND_THREADS := 8
 backend_openroad = FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_VT='$(FLOW_VT)' QT_QPA_PLATFORM=offscreen \
@@ -102,8 +102,16 @@ $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_stitch.odb flow/cts.tcl $(wildcard cons
 $(FLOW_BUILD)/5_global_route.odb: $(FLOW_BUILD)/5_cts.odb flow/global_route.tcl
 	$(backend_openroad) -log $(FLOW_BUILD)/5_global_route.log flow/global_route.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_global_route.odb flow/route.tcl
-	$(backend_openroad) -log $(FLOW_BUILD)/6_route.log flow/route.tcl
+# Detailed routing runs on 14 threads, fixed for the same reason.
+FLOW_ROUTE_THREADS := 14
+route_openroad = FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_VT='$(FLOW_VT)' QT_QPA_PLATFORM=offscreen \
+    openroad -no_init -exit -threads $(FLOW_ROUTE_THREADS)
+
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_global_route.odb flow/route.tcl
+	$(route_openroad) -log $(FLOW_BUILD)/6_route.log flow/route.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_route.odb flow/final.tcl
+	$(backend_openroad) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
 	$(FLOW_MAKE) flow-timing-built FLOW_DB=6_final.odb
 
 $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb

@@ -1,4 +1,4 @@
-# qcc detailed route, fill and the final database
+# qcc detailed route
 
 set build $::env(FLOW_BUILD)
 set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
@@ -27,31 +27,7 @@ if {[check_antennas]} {
 }
 
 # detailed route
-set_thread_count 8
 detailed_route -output_drc $build/reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas
 
-# fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement -verbose
-global_connect
-
-# final database
-# The database and DEF are written before extraction, which drops the router's patches.
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
-report_design_area
-puts "qcc instances [llength [$block getInsts]] routed, fill included"
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-puts "qcc routed and extracted"
-report_checks -path_delay max -scenes slow -format slack_only
-report_checks -path_delay min -scenes slow -format slack_only
-report_checks -path_delay min -scenes fast -format slack_only
-report_tns -max
-report_tns -min
-
-# picture
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $build/6_final.png
+write_db $build/6_route.odb

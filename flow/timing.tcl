@@ -43,17 +43,19 @@ proc clock_gate_held_open {clock_pin} {
 }
 
 proc output_behind_open_gate {port} {
-    set net [get_nets -quiet $port]
-    for {set depth 0} {$depth < 16 && [llength $net]} {incr depth} {
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {![llength $driver]} { return 0 }
-        set cell [get_full_name [get_cells -of_objects $driver]]
-        if {[llength [get_pins -quiet $cell/CLK]]} {
-            return [clock_gate_held_open [get_pins $cell/CLK]]
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        set input [get_pins -quiet $cell/A]
-        if {![llength $input]} { return 0 }
-        set net [get_nets -quiet -of_objects $input]
+        if {$driver eq ""} { return 0 }
+        if {[$driver findITerm CLK] ne "NULL"} {
+            return [clock_gate_held_open [get_pins [$driver getName]/CLK]]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { return 0 }
+        set net [$input getNet]
     }
     return 0
 }

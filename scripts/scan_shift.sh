@@ -61,8 +61,9 @@ done
 # Icarus takes about five minutes to shift this netlist. Verilator takes well under a
 # second after a build of about a minute and a half, and its C++ is built without
 # optimization because that halves the build. Verilator is two-state, so an undriven SI
-# pin reads 0 and shows up as a stuck chain rather than as unknowns.
-timeout 1200 verilator --binary --timing -j 4 -Wno-LATCH -Wno-SPECIFYIGN \
+# pin reads 0 and shows up as a stuck chain rather than as unknowns. The clock tree's
+# dummy loads leave their outputs unconnected, so missing pins are not warned about.
+timeout 1200 verilator --binary --timing -j 4 -Wno-LATCH -Wno-SPECIFYIGN -Wno-PINMISSING \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --top-module qcc_scan_shift_tb -Mdir "$work/obj" -o scan_shift \
     tests/scan_shift_tb.v "$netlist" "$work"/models/*.v tests/models/icg.v $macros model/fakeram7_128x64.v \

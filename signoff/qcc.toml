@@ -34,6 +34,35 @@ what = "latch"
 names = ["scan_lockup*"]
 reason = "a DLLx1 lockup latch holds shift data for half a cycle where a scan chain passes from one clock tree to the other"
 
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.first_stage"]
+reason = "the core reset is released through a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.first_stage"]
+reason = "the register reset is released through a two-flop synchronizer; reg_clk is divided from core_clk with aligned edges, so the chain runs on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_run", "u_mbist.bist_done"]
+reason = "BIST start from the TAP into core_clk and BIST done back into tck, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.bist_fail"]
+to = ["u_tap.status_shift"]
+reason = "the fail bits are held once the test is done, and the TAP captures them only through the synchronized done"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TRST is an asynchronous reset of the TAP by the standard; the tester and the board assert and release it with TCK stopped"
+
 # one SDC per mode; the first is the main mode
 [[mode]]
 name = "func"
