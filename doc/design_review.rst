@@ -154,8 +154,12 @@ Plan review
      - The flow line is 10,000, and ``PF_STREAMS`` is set from the first
        synthesis and checked after the first clock tree.
      - Cell counts at synthesis, placement and after the clock tree and
-       hold repair in runs/. After repair the flow adds 13,310 cells,
-       over the 10,000 of the line (runs/, clock tree record)
+       hold repair in runs/. With standing macros the flow adds 18,947
+       cells by the end of global routing (54,489 synthesized, 73,436
+       placed), almost all of them hold buffers, against the line's
+       10,000 (runs/, standing macros record). ``PF_STREAMS`` is already
+       at 16, the smallest allowed count, so the size stays a missed
+       target
 
 Second review
 -------------

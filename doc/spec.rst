@@ -767,3 +767,12 @@ The outside delays hold in ``func``, ``capture`` and ``mbist``, with a
 minimum of zero. Every port has a register at the pin, so a port path is
 one flop and a buffer. The achieved slack, hold, Vt mix, chain lengths,
 BIST cycles and workload figures will be recorded in runs/.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``00d5b6a``, the last commit that changed
+``rtl/``. Every layout run since then (runs/, run 7 on) is built from
+that RTL. From here an RTL change needs a reason from a report, a
+review or a failing test, and each one is recorded in runs/ with that
+reason.

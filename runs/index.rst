@@ -5,7 +5,8 @@ One row for each run that reached a stage worth recording. Timing is at
 the slow corner (SS, 0.63 V, 100 C) with 5% derates and 35 ps setup
 uncertainty; hold is at the fast corner. Before the clock tree, clocks
 are ideal and wires are placement estimates, so these are placement
-figures, not sign-off figures. Every run used 4 threads.
+figures, not sign-off figures. Placement used 4 threads, the later
+stages 8, and detailed routing 14 from run 7 on.
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +85,18 @@ figures, not sign-off figures. Every run used 4 threads.
      -
      - 68,083 instances
 
+   * - 7
+     - ``00d5b6a``, standing macros
+     - placement, scan stitch, clock tree, global route, detailed route,
+       fill, GDS
+     - +45.1 placed, -14.3 after global route
+     - -14.3 after global route
+     - -2.3 placed, +8.2 after global route
+     - 0
+     - 0 router; 249 M6.W.2 in GDS
+     - 8,480 placed
+     - 57,303 placed, 73,436 after global route
+
 Records:
 
 * ``01_stream_count.rst``: runs 1 and 4, the prefetch stream count.
@@ -93,3 +106,5 @@ Records:
   hung, and the RTL change that followed.
 * ``04_clock_tree_and_global_route.rst``: run 6, the chains, the clock
   trees, the cell count after them and why detailed routing stopped.
+* ``05_standing_macros.rst``: run 7, pin access on rotated macros, the
+  standing floorplan, the clock tree, routing and the sign-off run.

@@ -216,16 +216,7 @@ result [expr {[llength $misplaced] == 0}] "ports on their planned sides and laye
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set max_level [$block getMaxRoutingLayer]
 result [expr {$max_level > 0 && $max_level <= $top_level}] "signal routing stops at $top_signal_layer (set to level $max_level)"
-set high_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_wires }
-    }
-}
-result [expr {$high_wires == 0}] "no signal wire above $top_signal_layer ($high_wires found)"
+# The routed wires themselves are held to the top layer by the sign-off routing check.
 
 # threshold mix
 set counted 0

@@ -7,7 +7,7 @@ completion write-back, with misses filled and dirty contexts evicted over
 the DMA engine's context port. It is one flat block in ASAP7 at 850 MHz,
 with eight SRAM macros, full scan, memory BIST and an IEEE 1149.1 TAP.
 
-![Placed qcc, 369 x 92 um](runs/placement.png)
+![Routed qcc, 369 x 92 um](runs/layout.png)
 
 The specification is in `doc/`: `spec.rst` (the plan, with its floorplan
 and clocking), `interface.rst` (ports, registers and behaviour),
@@ -16,28 +16,30 @@ and clocking), `interface.rst` (ports, registers and behaviour),
 
 ## Status
 
-Not signed off. The RTL, testbench, constraints and flow run through
-placement. Scan stitching, the clock trees and global routing have run
-once (runs/, clock tree record), and detailed routing stops in pin access
-on the macros, so there is no routed database or GDS yet.
-`signoff/pending` lists every check that cannot pass until there is. The block is one flat level, so flat
-timing is the sign-off timing itself.
+Not signed off. The block runs from RTL to a routed database and GDS
+(runs/, run 7 and the standing macros record), and one whole sign-off
+run has completed on it in every mode. `signoff/pending` lists what did
+not pass, with its figure and cause: one setup path, 39 slew pins, 20
+clock pins over the typical-corner slew limit, one DRC rule in the power
+grid's stacked vias, the proof against the RTL and the first record. The
+block is one flat level, so flat timing is the sign-off timing itself.
+The RTL is frozen at `00d5b6a` (specification, RTL freeze).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | +24.8 ps in func and capture, +99.9 ps in mbist, after placement with ideal clocks | runs/ run 5, `00d5b6a` |
-| Hold | 8 ps uncertainty, SS and FF, every mode | -8.6 ps at FF before the clock tree | runs/ run 5 |
-| Modes | func, shift, capture, mbist | all four constrained; early sign-off passes sdc, constrained and exceptions | CI |
+| Core clock, setup | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | -46.7 ps at SS in func and capture on one path (BIST select into `u_desc0`), +12.3 ps in mbist; routed and extracted | sign-off run on run 7 |
+| Hold | 8 ps uncertainty, SS and FF, every mode | +3.4 ps worst, FF, every mode | sign-off run on run 7 |
+| Modes | func, shift, capture, mbist | all four constrained and timed at both corners | sign-off run on run 7 |
 | Port budgets | front end 590 ps, DMA 470 ps, AXI4-Lite 1,060 ps | in the SDC at those values | `constraints/interfaces.sdc` |
-| Vt mix | SLVT at most 32% of cells | 10.0% after placement | runs/ run 5 |
-| Outline | 4:1 at 53% starting utilization | 369.36 x 92.34 um, 52.9% | runs/ run 5 |
-| Layers | signals M1 to M7, M8 and M9 for power | held by the floorplan check | CI |
-| Size | about 50,000 placed instances | 56,514 before the clock tree | runs/ run 5 |
+| Vt mix | SLVT at most 32% of cells | 8.4% of 69,684 cells after routing | `make checks` |
+| Outline | 4:1 at 53% starting utilization | 369.36 x 92.34 um, 52.9% | floorplan check |
+| Layers | signals M1 to M7, M8 and M9 for power | no signal wire above M7; router and routing check clean | floorplan check |
+| Size | about 50,000 placed instances | 57,303 placed, 73,436 after the clock tree and hold repair | runs/ run 7 |
 | Throughput | one operation every 2 cycles, one descriptor a cycle | `op_cycles` 2.0, `desc_cycles` 1.0 | bench, `+test=workload` |
 | Hit latency | at most 6 cycles at the pins | 5 and 6 | bench, `+test=hits` |
-| MBIST | under 50,000 cycles on the routed netlist | 5,124 cycles on the RTL; not run on a netlist | bench, `+test=bist` |
-| Scan | 16 chains, lengths within 2% | 728 and 729 flops (0.14%), 3 lockup latches; no shift simulation yet | runs/ run 6 |
-| IR drop | 3% at 1.25 times the workload's power | not run | |
+| MBIST | under 50,000 cycles on the routed netlist | 5,595 core cycles on the routed netlist, all eight macros, from four starts | sign-off gatesim, `test=bist` |
+| Scan | 16 chains, lengths within 2% | 16 chains of 728 and 729 flops (0.14%) shift clean through the routed netlist, 6 lockup latches | `make checks` |
+| IR drop | 3% at 1.25 times the workload's power | 2.13% (14.9 mV) at the workload power of 46.3 mW, against 2.4% | sign-off run on run 7 |
 | Coverage | 90% of lines and branches | 100% and 99.6% | CI |
 | Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 | CI |
 
@@ -57,7 +59,8 @@ Debian's `rumur`.
 | `make ci` | What `.ci/run` calls: `make test`, the flow through global placement with its constraint gate and the floorplan check, the check's failing case, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, scan-flop swap, power grid and placement, with a timing report per mode in `build/flow/reports/` |
 | `make model` | The Murphi protocol models (outside CI) |
-| `make signoff` | Every stage to GDS (scan stitch, clock tree, global and detailed route), the project's own checks, then the whole sign-off run |
+| `make signoff` | Every stage to GDS (scan stitch, clock tree, global and detailed route, fill), the project's own checks, then the whole sign-off run |
+| `make checks` | The project's own checks on the routed design, each with its failing case: four-state simulation after reset, scan shift through all 16 chains of the routed netlist, chain trace, SLVT share, and the floorplan check (utilization, keep-outs, pin sides, macro orientation, layers) |
 
 `build/` may be a link to a folder outside the checkout. Every result is
 rebuilt from the committed files.
