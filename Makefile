@@ -20,9 +20,12 @@ early: build/flow/3_place.odb
 model:
 	formal/murphi/run.sh
 
-# every stage to GDS, the project's own checks and test runs, then the whole sign-off run
+# every stage to GDS, the project's own checks and test runs, then the whole sign-off run;
+# after a change that moves the main figures, 'make signoff SIGNOFF_ARGS=--record' renews
+# runs/signoff.csv, which is then committed
+SIGNOFF_ARGS ?=
 signoff: gds checks test-dft
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 
 -include flow/flow.mk
 -include flow/checks.mk

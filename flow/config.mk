@@ -25,6 +25,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 # this size, so adders are left to the generic mapping and ABC runs once, at the end.
 # State registers keep the RTL's encoding, so that the proof against the RTL pairs them
 # by name.
+# Register arrays map one register per row and unreset registers are not folded to
+# constants, so that the proof against the RTL pairs every register (flow/synth_hook.tcl).
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_hook.tcl
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc -nofsm
 

@@ -56,8 +56,12 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 
 # macros onto the register tree
-# Each macro takes the leaf net of its own clock's ungated tree whose buffer is nearest
-# to its clock pin, so it sees the same insertion delay as the flops around it.
+# Each macro takes a clock buffer of its own, driven from the net that feeds the leaf
+# buffer of its clock's ungated tree nearest to its clock pin, and placed beside that leaf
+# buffer. The macro then sees about the insertion delay of the flops around it, and its
+# wire and pin load stay off the leaf. Hung directly on the leaf (runs 7 to 9), a leaf that
+# took both descriptor banks 55 and 34 um away gave its flops 175 ps of clock slew at the
+# typical corner.
 proc leaf_nets {root} {
     set leaves {}
     set pending [list $root]
@@ -80,16 +84,22 @@ proc leaf_nets {root} {
     return $leaves
 }
 
-proc distance {net x y} {
+proc net_driver {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            return [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-        }
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
-    return inf
+    return ""
 }
 
+proc distance {net x y} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { return inf }
+    set box [$driver getBBox]
+    return [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+}
+
+set macro_clock_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set macro_buffers 0
 foreach entry $macro_clocks {
     lassign $entry pin root
     set box [$pin getBBox]
@@ -103,10 +113,32 @@ foreach entry $macro_clocks {
             set nearest_distance $far
         }
     }
-    $pin connect $nearest
-    puts "qcc clock: [[$pin getInst] getName] on [$nearest getName],\
-        [format %.1f [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]] um from its buffer"
+    # the net above the leaf buffer; a leaf driven straight from the root feeds the
+    # macro's buffer itself
+    set leaf_buffer [net_driver $nearest]
+    set feed $nearest
+    if {$leaf_buffer ne "" && [string match BUF* [[$leaf_buffer getMaster] getName]]} {
+        set feed [[$leaf_buffer findITerm A] getNet]
+    }
+    set name "macro_clock$macro_buffers"
+    set buffer [odb::dbInst_create $block $macro_clock_master $name]
+    set net [odb::dbNet_create $block "${name}_out"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    if {$leaf_buffer ne ""} {
+        set leaf_box [$leaf_buffer getBBox]
+        $buffer setLocation [$leaf_box xMin] [$leaf_box yMin]
+    } else {
+        $buffer setLocation $x $y
+    }
+    $buffer setPlacementStatus PLACED
+    incr macro_buffers
+    puts "qcc clock: [[$pin getInst] getName] on $name from [$feed getName],\
+        leaf [$nearest getName] [format %.1f [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]] um away"
 }
+puts "qcc clock: $macro_buffers macro clock buffers"
 estimate_parasitics -placement
 
 # register clock balance

@@ -21,20 +21,20 @@ flow_openroad = FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_VT='$(FLOW_VT)' QT_QPA_
 # synthesis
 synth: $(FLOW_BUILD)/1_synth.v
 
-$(FLOW_BUILD)/1_synth.v: $(FLOW_RTL) flow/config.mk constraints/func.sdc
+$(FLOW_BUILD)/1_synth.v: $(FLOW_RTL) flow/config.mk flow/synth_hook.tcl constraints/func.sdc
 	mkdir -p $(FLOW_BUILD)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS) \
 	    NUM_CORES=$(FLOW_THREADS) VERILOG_FILES='$(abspath $(FLOW_RTL))' \
 	    DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_SYNTH)/1_2_yosys.v
 	cp $(FLOW_ORFS)/reports/asap7/qcc/base/synth_stat.txt $(FLOW_BUILD)/1_synth_stat.txt
-	cp $(FLOW_SYNTH)/1_2_yosys.v $@
+	sed '/^ *(\* init = [^*]* \*)$$/d' $(FLOW_SYNTH)/1_2_yosys.v > $@
 
 # cells by unit, from a second synthesis that keeps the hierarchy; the flat netlist that
 # the flow places merges logic across units and comes out smaller
 .PHONY: unit-size
 unit-size: $(FLOW_BUILD)/unit_size.txt
 
-$(FLOW_BUILD)/unit_size.txt: $(FLOW_RTL) flow/config.mk scripts/unit_size.py
+$(FLOW_BUILD)/unit_size.txt: $(FLOW_RTL) flow/config.mk flow/synth_hook.tcl scripts/unit_size.py
 	mkdir -p $(FLOW_BUILD)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS)_units \
 	    NUM_CORES=$(FLOW_THREADS) VERILOG_FILES='$(abspath $(FLOW_RTL))' \
