@@ -348,11 +348,14 @@ rows that are open are listed in signoff/pending.
      - high
      - The RTL keeps a releasing stream bound until its PF_SAVE result,
        and a KICK that finds it bound makes it poll again. The interface
-       now states the rule. No directed test places a KICK in that
-       window yet.
-     - ``+test=misses`` tries the KICK in the window, but the PF_SAVE
-       issues within five slots, so the window is not reached for
-       certain
+       now states the rule.
+     - ``+test=misses`` sends the KICK 0 to 40 cycles after the
+       ``fe_desc_`` transfer that starts a release, first with the
+       PF_SAVE free (the KICK meets it at the first two or three
+       offsets), then with ``dma_pf_req_ready`` held low so that the
+       save waits before its pick and after it. Every KICK is answered
+       OK, and the descriptors that follow come from the live position
+       (passes)
    * - C12
      - The front end cannot see when a stream is released, so an INIT
        or INVALIDATE sent when descriptors stop can be overwritten by a
@@ -482,9 +485,14 @@ row gives the failing case briefly.
        fills and ``dma_pf_rsp_ready`` is low for about half of each
        round.
      - medium
-     - Open. ``+test=workload`` still measures one descriptor a cycle,
-       but the aligned case of sixteen full streams has not been run.
-     - open
+     - Not a loss of throughput at the bench's DMA latency. Sixteen full
+       streams that start in one bank hold ``dma_pf_rsp_ready`` low
+       under a waiting beat in 429 of 2,048 cycles, and still deliver
+       one descriptor a cycle at a DMA latency of 24 cycles. Other
+       latencies have not been run.
+     - ``+test=prefetch``, first after the reset, every descriptor
+       delivered once and in order, with ``aligned_desc_cycles`` 1.0
+       (passes)
    * - V10
      - Clearing the prefetch enable releases bound streams and waiting
        queues that still have descriptors, and their drivers do not kick

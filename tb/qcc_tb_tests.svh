@@ -361,6 +361,7 @@
       model.check_host(12'(queues[i]));
 
     test_save_races();
+    test_kick_release();
   endtask
 
   // INIT and INVALIDATE are refused while prefetch serves the queue
@@ -529,6 +530,184 @@
     reg_write(REG_PREFETCH, PREFETCH_RESET);
     wb_done_latency_min = 6;
     wb_done_latency_max = 20;
+  endtask
+
+  // KICK against a release, at every offset after the transfer that starts it
+  localparam int SWEEP_OFFSETS = 40;
+
+  // release_sweep holds
+  localparam int HOLD_NONE = 0;
+  localparam int HOLD_BEFORE_SAVE = 1;
+  localparam int HOLD_IN_SAVE = 2;
+
+  // where a KICK met the release
+  localparam int MET_IN_SAVE = 0;
+  localparam int MET_BEFORE_SAVE = 1;
+  localparam int MET_AFTER_SAVE = 2;
+
+  function automatic int reads_of(int qid);
+    return dma.reads_ended.exists(qid) ? dma.reads_ended[qid] : 0;
+  endfunction
+
+  // the next empty poll once the queue has ended more than reads reads
+  task automatic wait_empty_poll(input int qid, input int reads);
+    longint limit;
+    limit = core_cycle + 2000;
+    while (!dma.reads_ended.exists(qid) || dma.reads_ended[qid] <= reads || dma.read_found[qid] != 0) begin
+      @(posedge core_clk);
+      if (core_cycle > limit)
+        fail($sformatf("queue %h: no empty poll", qid));
+    end
+  endtask
+
+  // With dma_pf_req_ready low, the reads of four queues kicked back to back
+  // fill the request port and the issue pipeline behind it. No PF_SAVE can
+  // then be picked, or leave that pipeline, until the port takes a request.
+  task automatic stall_issue(input int helpers[$]);
+    pf_req_ready_percent = 0;
+    foreach (helpers[i])
+      void'(fe.send(OP_KICK, 12'(helpers[i]), '0, 0));
+    wait_answers();
+    cycles(12);
+  endtask
+
+  // Each round starts with one descriptor of the queue waiting on fe_desc_
+  // after an empty poll. Its transfer starts the release, and the KICK
+  // follows offset cycles later with two new descriptors in the ring, which
+  // must then be delivered from the position the stream had reached.
+  task automatic release_sweep(input int qid, input int hold, input int helpers[$], output int met[$]);
+    bit [7:0] tag;
+    bit [15:0] saved;
+    bit [127:0] data;
+    bit [1:0] status;
+    int reads;
+    longint delivered;
+    longint offset_seen;
+    met.delete();
+    init_queue(qid, 256, 1);
+    rings[qid].auto_complete = 0;
+    fe.desc_budget = 2;
+    for (int k = 0; k < 3; k++)
+      post(qid, 1);
+    kick(qid);
+    reads = reads_of(qid);
+    wait_delivered(qid, 2);
+
+    for (int offset = 0; offset <= SWEEP_OFFSETS; offset++) begin
+      wait_empty_poll(qid, reads);
+      if (hold != HOLD_NONE)
+        stall_issue(helpers);
+      post(qid, 1);
+      post(qid, 1);
+      delivered = rings[qid].delivered;
+      saved = advance(rings[qid].base, delivered + 1, rings[qid].ring);
+
+      // Step 0 is the edge before the transfer, because fe_desc_ready,
+      // fe_req_valid and dma_pf_req_ready change on the falling edge after
+      // the lines below. The port takes one request on step 4, when the
+      // release is already waiting, so its PF_SAVE is picked and then caught
+      // behind the reads still in the issue pipeline.
+      for (int step = 0; step <= offset || step <= 4; step++) begin
+        @(posedge core_clk);
+        if (step == 0)
+          fe.desc_budget = 1;
+        if (step == offset)
+          tag = fe.send(OP_KICK, 12'(qid), '0, 0);
+        if (hold == HOLD_IN_SAVE && step == 3)
+          pf_req_ready_percent = 100;
+        if (hold == HOLD_IN_SAVE && step == 4)
+          pf_req_ready_percent = 0;
+      end
+      wait_answer(tag);
+      reads = reads_of(qid);
+      if (rings[qid].delivered != delivered + 1)
+        fail($sformatf("queue %h: %0d descriptors delivered around the KICK, expected %0d", qid, rings[qid].delivered, delivered + 1));
+      offset_seen = fe.sent_cycle[tag] - rings[qid].last_delivery;
+      if (offset_seen != offset)
+        fail($sformatf("queue %h: KICK transferred %0d cycles after the last descriptor, not %0d", qid, offset_seen, offset));
+      if (fe.answer_status[tag] != ST_OK)
+        fail($sformatf("queue %h: KICK %0d cycles into the release answered %0d", qid, offset, fe.answer_status[tag]));
+      if (hold != HOLD_NONE) begin
+        cycles(20);
+        pf_req_ready_percent = 100;
+      end
+      cycles(10);
+      do_op(OP_READ, qid, '0, data, status);
+
+      // The KICK returns the saved position only when it came after the
+      // PF_SAVE. Otherwise the READ shows whether the PF_SAVE ran with the
+      // stream kept bound, or the KICK ended the release before its pick.
+      if (fe.answer[tag][15:0] == saved)
+        met.push_back(MET_AFTER_SAVE);
+      else if (data[15:0] == saved)
+        met.push_back(MET_IN_SAVE);
+      else
+        met.push_back(MET_BEFORE_SAVE);
+
+      fe.desc_budget = 1;
+      wait_delivered(qid, delivered + 2);
+    end
+
+    fe.desc_budget = -1;
+    wait_delivered(qid, rings[qid].posted);
+    wait_quiet(300);
+    expect_saved(qid);
+  endtask
+
+  function automatic int last_in_window(int met[$]);
+    last_in_window = -1;
+    foreach (met[offset])
+      if (met[offset] != MET_AFTER_SAVE)
+        last_in_window = offset;
+  endfunction
+
+  function automatic string met_text(int met[$]);
+    int count[3];
+    count = '{0, 0, 0};
+    foreach (met[offset])
+      count[met[offset]]++;
+    return $sformatf("%0d during the PF_SAVE, %0d before it, %0d after it, last in the window at %0d cycles",
+                     count[MET_IN_SAVE], count[MET_BEFORE_SAVE], count[MET_AFTER_SAVE], last_in_window(met));
+  endfunction
+
+  // The release starts with the transfer of the last descriptor, and its
+  // PF_SAVE issues within five slots of being offered, so KICKs from 0 to
+  // SWEEP_OFFSETS cycles after that transfer reach the pipeline on both sides
+  // of the save. The held sweeps keep the save from finishing over the whole
+  // range, once before it is picked and once after.
+  task automatic test_kick_release();
+    int helpers[$];
+    int met[$];
+    reg_write(REG_PREFETCH, {8'h00, 8'd16, 8'h00, 8'd8});
+    pf_latency_min = 8;
+    pf_latency_max = 8;
+    for (int i = 0; i < 4; i++) begin
+      helpers.push_back('h0E4 + i);
+      init_queue(helpers[$], 64, 1);
+    end
+
+    release_sweep('h0E1, HOLD_NONE, helpers, met);
+    $display("KICK after the last descriptor: %s", met_text(met));
+    if (last_in_window(met) < 0)
+      fail("no KICK of the sweep met the release before its PF_SAVE finished");
+    if (last_in_window(met) > SWEEP_OFFSETS - 16)
+      fail($sformatf("a KICK %0d cycles into the release met it before its PF_SAVE finished, too close to the end of the sweep",
+                     last_in_window(met)));
+
+    release_sweep('h0E2, HOLD_BEFORE_SAVE, helpers, met);
+    $display("KICK after the last descriptor, save not picked: %s", met_text(met));
+    foreach (met[offset])
+      if (met[offset] != MET_BEFORE_SAVE)
+        fail($sformatf("queue 0E2: a KICK %0d cycles into the release did not find it waiting for its PF_SAVE to be picked", offset));
+
+    release_sweep('h0E3, HOLD_IN_SAVE, helpers, met);
+    $display("KICK after the last descriptor, save held after its pick: %s", met_text(met));
+    foreach (met[offset])
+      if (met[offset] != MET_IN_SAVE)
+        fail($sformatf("queue 0E3: a KICK %0d cycles into the release did not find its PF_SAVE held", offset));
+    reg_write(REG_PREFETCH, PREFETCH_RESET);
+    pf_latency_min = 24;
+    pf_latency_max = 24;
   endtask
 
   // ring arithmetic, chains and merging
@@ -786,6 +965,76 @@
     wait_quiet(400);
   endtask
 
+  // cycles with a beat held back on dma_pf_rsp_ while aligned streams drain
+  localparam int ALIGNED_TRANSFERS = 2048;
+  bit aligned_watch = 0;
+  int aligned_held = 0;
+
+  always @(posedge core_clk)
+    if (aligned_watch && dma_pf_rsp_valid && !dma_pf_rsp_ready)
+      aligned_held++;
+
+  // Sixteen streams hold their full 32 descriptors from rings that start at
+  // slot 0, so every next slot is in bank 0 and each round of the delivery
+  // pick reads that bank sixteen times while its refills wait in the write
+  // buffer. A stream's local slot pointer is cleared only by a core reset and
+  // moves with each delivery, so this must run first after the reset.
+  task automatic prefetch_aligned();
+    int queues[$];
+    int released;
+    longint window;
+    longint limit;
+    bit full;
+    fe_desc_hold = 1;
+    for (int i = 0; i < 16; i++) begin
+      queues.push_back('h200 + i * 3);
+      init_queue(queues[$], 1024, 1);
+      rings[queues[$]].auto_complete = 0;
+      rings[queues[$]].auto_post = 1;
+      rings[queues[$]].keep_ahead = 64;
+      rings[queues[$]].kick_interval = 100;
+    end
+    fe.auto_enable = 1;
+    limit = core_cycle + 3000;
+    do begin
+      @(posedge core_clk);
+      if (core_cycle > limit)
+        fail("the aligned streams never all held 32 descriptors");
+      full = 1;
+      foreach (queues[i])
+        if (!desc_ahead.exists(queues[i]) || desc_ahead[queues[i]] != 32)
+          full = 0;
+    end while (!full);
+
+    released = fe.descriptor_transfers.size();
+    aligned_held = 0;
+    aligned_watch = 1;
+    fe_desc_hold = 0;
+    limit = core_cycle + 20000;
+    while (fe.descriptor_transfers.size() < released + ALIGNED_TRANSFERS) begin
+      @(posedge core_clk);
+      if (core_cycle > limit)
+        fail("descriptors stopped with sixteen aligned streams");
+    end
+    aligned_watch = 0;
+    window = fe.descriptor_transfers[released + ALIGNED_TRANSFERS - 1] - fe.descriptor_transfers[released] + 1;
+    $display("aligned streams: dma_pf_rsp_ready low under a waiting beat in %0d of %0d cycles", aligned_held, window);
+    $display("FIGURE aligned_desc_cycles %0.4f", real'(window) / real'(ALIGNED_TRANSFERS));
+    if (aligned_held == 0)
+      fail("sixteen aligned streams never held dma_pf_rsp_ready low, so no descriptor was held back");
+
+    foreach (queues[i])
+      rings[queues[i]].auto_post = 0;
+    foreach (queues[i])
+      wait_delivered(queues[i], rings[queues[i]].posted);
+    fe.auto_enable = 0;
+    wait_answers();
+    wait_quiet(400);
+    foreach (queues[i])
+      if (rings[queues[i]].delivered != rings[queues[i]].posted)
+        fail($sformatf("queue %h: %0d of %0d descriptors delivered", queues[i], rings[queues[i]].delivered, rings[queues[i]].posted));
+  endtask
+
   task automatic test_prefetch();
     int queues[$];
     int streams;
@@ -801,6 +1050,7 @@
     longint limit;
     watchdog_cycles = 100000;
 
+    prefetch_aligned();
     prefetch_service();
     prefetch_served_most();
 
