@@ -41,9 +41,11 @@ foreach inst [$block getInsts] {
 # The die is a 4:1 rectangle and the core sits one margin inside it, so the die height h
 # solves (4h - 2m)(h - 2m) = core area. The core height is then rounded down to whole
 # rows, so the starting utilization never falls below the target.
-# The closure changes after the RTL freeze added about 3% of cell area, and 53.5% keeps
-# the die within the outline goal of 34,500 um2, inside the 53% target's 1% tolerance.
-set utilization 0.535
+# The closure changes after the RTL freeze added about 3% of cell area, and synthesis that
+# keeps every register of the RTL another 0.9%. At 53.5% the rows rounded up to 336 and a
+# die of 34,507 um2; 53.7% keeps 335 rows and the die within the outline goal of 34,500 um2,
+# inside the 53% target's 1% tolerance.
+set utilization 0.537
 set margin 1.08
 set row_height 0.27
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
