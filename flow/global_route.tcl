@@ -56,6 +56,18 @@ proc repair_round {congestion_report} {
 repair_round $congestion_report
 repair_round $congestion_report
 
+# last slew repair
+# The second round's hold cells, and the cells that its legalization moves, get no slew
+# repair of their own. In run 10 four HB4 delay cells stood 48 um from the input buffers
+# that they drive and reached 338 ps on the routed wires, and a 51-load select net 325 ps,
+# against 320 ps.
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+global_connect
+estimate_parasitics -global_routing
+
 puts "qcc repaired on global routes"
 report_checks -path_delay max -scenes slow -format slack_only
 report_checks -path_delay min -scenes fast -format slack_only
