@@ -139,6 +139,59 @@ foreach entry $macro_clocks {
         leaf [$nearest getName] [format %.1f [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]] um away"
 }
 puts "qcc clock: $macro_buffers macro clock buffers"
+
+# stray sinks
+# The tree builder can leave a flop on a leaf whose buffer stands far off: in run 10 two
+# flops of u_notify.u_ntf_pin sat 46 um from their leaf buffer, and the leaf's routed
+# wire gave its flops 143 ps of clock slew at the typical corner against 60. A flop more
+# than 25 um from its leaf buffer moves to the leaf of the same ungated tree whose buffer
+# is nearest, if that one is within 25 um. The leaves are balanced to one another, so
+# the flop keeps about the same insertion delay.
+proc buffer_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc rehome_stray_sinks {root limit} {
+    set leaves {}
+    foreach leaf [leaf_nets $root] {
+        set driver [net_driver $leaf]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        lappend leaves [list $leaf {*}[buffer_centre $driver]]
+    }
+    set moved 0
+    foreach entry $leaves {
+        lassign $entry leaf x y
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match SDF* [[$inst getMaster] getName]]} continue
+            lassign [buffer_centre $inst] fx fy
+            if {abs($fx - $x) + abs($fy - $y) <= $limit} continue
+            set best ""
+            set best_distance $limit
+            foreach other $leaves {
+                lassign $other other_leaf ox oy
+                set far [expr {abs($fx - $ox) + abs($fy - $oy)}]
+                if {$far < $best_distance} {
+                    set best $other_leaf
+                    set best_distance $far
+                }
+            }
+            if {$best eq "" || $best eq $leaf} continue
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+        }
+    }
+    return $moved
+}
+
+set stray_limit [expr {25 * [$block getDbUnitsPerMicron]}]
+foreach clock {core_clk reg_clk} {
+    set root [[$block findBTerm $clock] getNet]
+    puts "qcc clock: [rehome_stray_sinks $root $stray_limit] stray $clock flops moved to a nearer leaf"
+}
 estimate_parasitics -placement
 
 # register clock balance

@@ -72,6 +72,57 @@ proc swap {inst master} {
 }
 
 set swaps {}
+
+# slew by threshold flavour
+# A net whose routed wire takes a pin past 300 ps at the slow corner, 20 ps inside the
+# kit's 320 ps limit, has its driver take the faster flavours. The hold round below may
+# then slow other cells of the path, but not these drivers. Run 10 routed 24 pins over
+# the limit, among them HB4 delay cells 48 um from the input buffers that they drive.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc net_driver_inst {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { return "" }
+    if {[get_property $pin direction] eq "output"} { return [get_property $pin full_name] }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        return [get_property $driver full_name]
+    }
+    return ""
+}
+
+set_max_transition 300 [current_design]
+set slew_fixed [dict create]
+for {set round 0} {$round < 2} {incr round} {
+    set done [dict create]
+    foreach pin [slew_violators] {
+        set driver_pin [net_driver_inst $pin]
+        if {$driver_pin eq "" || [dict exists $done $driver_pin]} continue
+        dict set done $driver_pin 1
+        set inst [[get_pins $driver_pin] instance]
+        set master [flavour [[[sta::sta_to_db_inst $inst] getMaster] getName] -1]
+        if {$master eq ""} continue
+        dict set slew_fixed [sta::get_full_name $inst] 1
+        swap $inst $master
+        lappend swaps [list [[sta::sta_to_db_inst $inst] getName] $master]
+    }
+    if {![dict size $done]} break
+}
+puts "qcc ECO: [llength $swaps] flavour swaps for slew, [llength [slew_violators]] pins still over 300 ps"
+set_max_transition 320 [current_design]
+puts "qcc ECO: [llength [slew_violators]] pins over the 320 ps limit after the slew swaps"
+
 # Each path is repaired to 2 ps of setup or 1 ps of hold, as the extracted wires here
 # are sign-off's own.
 foreach {check corner step target limit} {max slow -1 2e-12 300 min fast 1 1e-12 300} {
@@ -83,6 +134,7 @@ foreach {check corner step target limit} {max slow -1 2e-12 300 min fast 1 1e-12
         foreach inst [path_cells $path] {
             set name [sta::get_full_name $inst]
             if {[dict exists $tried $name]} continue
+            if {$check eq "min" && [dict exists $slew_fixed $name]} continue
             set master [flavour [[[sta::sta_to_db_inst $inst] getMaster] getName] $step]
             if {$master eq ""} continue
             if {$check eq "min"} {
