@@ -60,9 +60,15 @@ repair_round $congestion_report
 # The second round's hold cells, and the cells that its legalization moves, get no slew
 # repair of their own. In run 10 four HB4 delay cells stood 48 um from the input buffers
 # that they drive and reached 338 ps on the routed wires, and a 51-load select net 325 ps,
-# against 320 ps.
+# against 320 ps. The hold cells are kept as they are, so that a slow net behind one is
+# buffered rather than the cell swapped for a fast buffer: without that, run 11's first
+# attempt came out of this step with -28 ps of hold.
 global_route -start_incremental
+set hold_cells [get_cells -quiet hold*]
+set_dont_touch $hold_cells
 repair_design -slew_margin 30 -cap_margin 10
+unset_dont_touch $hold_cells
+repair_timing -hold -hold_margin 5 -max_utilization 75 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 global_connect
