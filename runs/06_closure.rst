@@ -240,7 +240,7 @@ macro clock pins are then hung on the nearest leaf, and
 ``clknet_leaf_84`` carries both descriptor banks 55 and 34 um from its
 buffer along with 31 flops. A clock buffer of its own at each macro's
 clock pin, driven from the leaf's parent, is the fix for the next run of
-the clock tree stage. It has not been run.
+the clock tree stage. Runs 10 and 11 carry it (sign-off record).
 
 Figures and what was not checked
 --------------------------------
