@@ -31,12 +31,12 @@ Units
      - Module
      - Memories
      - Cells (plan)
-     - Cells (run 9)
+     - Cells (run 11)
    * - Front-end ports and skid buffers
      - ``qcc_fe_port``
      -
      - 2,500
-     - 4,001
+     - 4,004
    * - Source arbiter and slot timer
      - ``qcc_arbiter``
      -
@@ -46,7 +46,7 @@ Units
      - ``qcc_lookup``
      - tag, way 0 to 3
      - 6,000
-     - 8,452 with context arithmetic
+     - 8,402 with context arithmetic
    * - Context arithmetic (wrap-aware)
      - ``qcc_ctx_update``
      -
@@ -56,27 +56,27 @@ Units
      - ``qcc_miss``
      -
      - 4,000
-     - 9,852
+     - 9,928
    * - Prefetch streams, descriptor banks, write buffer
      - ``qcc_prefetch``
      - desc 0 and 1
      - 12,500
-     - 22,700
+     - 22,599
    * - Completion runs, staging, used-descriptor stream
      - ``qcc_writeback``
      - cpl
      - 5,500
-     - 7,356
+     - 7,576
    * - Event suppression and MSI-X request
      - ``qcc_notify``
      -
      - 1,000
-     - 7,870
+     - 7,944
    * - AXI4-Lite registers and counters
      - ``qcc_regs``
      -
      - 4,000
-     - 2,875
+     - 2,859
    * - March BIST, TAP, SRAM wrappers
      - ``qcc_mbist``, ``qcc_tap``, ``qcc_sram_*``
      -
@@ -93,10 +93,10 @@ Units
      - 10,000
      - see below
 
-The run 9 column comes from a synthesis that keeps each unit's hierarchy
+The run 11 column comes from a synthesis that keeps each unit's hierarchy
 (``make unit-size``) of the RTL at the closure changes, and adds up to
-68,276 cells. The flat synthesis that the flow places merges logic
-across the units and gives 57,424 cells for the same RTL, so the column
+68,482 cells. The flat synthesis that the flow places merges logic
+across the units and gives 58,350 cells for the same RTL, so the column
 gives each unit's share rather than its placed count.
 
 The plan expected about 50,000 placed instances, with the flow line
@@ -110,11 +110,13 @@ size. At the RTL freeze the block synthesized to 54,489 cells and placed
 as 57,303 instances. The closure changes (the prefetch wait list and
 forced release, merged event decisions, and the BIST select in each
 memory wrapper) and the state encodings that synthesis now keeps add about
-2,900 cells, which is why the prefetch and
-notification units stand furthest above the plan. The corrected size is
-the measured one: 59,831 placed instances in run 9 (3,758 of them taps), and
-64,334 after the clock tree, hold repair and routing, of which
-2,638 are hold buffers.
+2,900 cells, which is why the prefetch and notification units stand
+furthest above the plan. Keeping every register of the RTL for the proof
+against it (one register per array row, and unreset registers that load
+only ones) adds about 900 more. The corrected size is the measured one:
+60,735 placed instances in run 11 (3,758 of them taps), and 65,298
+after the clock tree, hold repair and routing, of which 2,589 are hold
+buffers.
 
 Lookup pipeline
 ---------------
@@ -740,10 +742,12 @@ macros, a starting utilization of 53% needs a core of
 first synthesis fixed the real outline. At 16 streams the cells take
 8,409 um2 at their scan-flop size, so the core is 33,110 um2 and the die
 369.36 um by 92.34 um (runs/, placement record). The closure changes
-after the RTL freeze brought the cells to 8,751 um2. With the outline
-held to the goal of 34,500 um2, the floorplan now aims at 53.5% and
-rounds the core down to whole rows, which gives a core of 33,311 um2
-(53.7%) and a die of 370.44 um by 92.61 um in run 9.
+after the RTL freeze brought the cells to 8,751 um2, and the synthesis
+that keeps every register of the RTL to 8,830 um2. With the outline held
+to the goal of 34,500 um2, the floorplan aims at 53.7% and rounds the
+core down to whole rows, which gives a core of 33,311 um2 (53.9%) and a
+die of 370.44 um by 92.61 um in run 11. At 53.5% the rows rounded up to
+a die of 34,507 um2 (run 10).
 
 The plan laid the 256x128 macros on their side, since at 84 um they
 were too tall to stand in an 85 um core. The first synthesis made the
@@ -918,5 +922,5 @@ there an RTL change needs a reason from a report, a review or a failing
 test, and each one is recorded in runs/ with that reason. The closure
 changes (design review rows C5, C7, C8, C12, C13 and V1 to V15, and the
 memory-test select in each wrapper for the one failing setup path) were
-made that way, and ``5c8511e`` holds the RTL that run 9 and release 1.0
-are built from (runs/, closure record).
+made that way, and ``5c8511e`` holds the RTL that runs 9 to 11 and
+releases 1.0 and 1.1 are built from (runs/, closure record).

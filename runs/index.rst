@@ -118,6 +118,26 @@ stages 8, and detailed routing 14 from run 7 on.
      - 0 router; 0 in GDS beyond stock
      - 9,311 after routing
      - 59,831 placed, 64,334 after routing
+   * - 10
+     - ``5c8511e``, flow of ``8340e85`` from a clean checkout
+     - synthesis to GDS and the whole sign-off run
+     - +7.8 placed, +0.2 after global route, +1.5 sign-off
+     - 0 after global route, 0 sign-off
+     - +5.0 after global route, +2.2 sign-off (FF)
+     - 0
+     - 0 router; 0 in GDS beyond stock
+     - 9,386 after routing
+     - 60,839 placed, 65,312 after routing
+   * - 11
+     - ``5c8511e``, flow of ``17bee7f`` from a clean checkout
+     - synthesis to GDS and the whole sign-off run
+     - +30.2 placed, +3.1 after global route, +4.3 sign-off
+     - 0 after global route, 0 sign-off
+     - +5.0 after global route, +1.1 sign-off (FF)
+     - 0
+     - 0 router; 0 in GDS beyond stock
+     - 9,396 after routing
+     - 60,735 placed, 65,298 after routing
 
 Records:
 
@@ -132,5 +152,7 @@ Records:
   standing floorplan, the clock tree, routing and the sign-off run.
 * ``06_closure.rst``: runs 8 and 9, the RTL changes after the freeze,
   hold repair by endpoint group, the sign-off items and the ECO stage.
-* ``07_handoff.rst``: run 9, the hand-off views with their readback,
-  the models against the block, and the scan and memory test results.
+* ``07_handoff.rst``: the hand-off views with their readback, the
+  models against the block, and the scan and memory test results.
+* ``08_signoff.rst``: runs 10 and 11 from a clean checkout, the proof
+  against the RTL, the clock-pin slew and the outline.

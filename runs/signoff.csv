@@ -1,4 +1,5 @@
 name,figure,value
+qcc,bench_aligned_desc_cycles,1
 qcc,bench_bist_cycles,5595
 qcc,bench_cycles,14002
 qcc,bench_desc_cycles,1
@@ -9,16 +10,16 @@ qcc,bench_prefetch_desc_cycles,1
 qcc,bench_prefetch_streams,16
 qcc,bench_workload_end_ns,10813.3
 qcc,bench_workload_start_ns,3745.6
-qcc,cell_area_um2,9311.4
+qcc,cell_area_um2,9396.21
 qcc,core_area_um2,33310.9
 qcc,die_area_um2,34306.4
 qcc,excepted_endpoints,336
 qcc,exceptions,20
-qcc,hold_slack_ns,0.000753
+qcc,hold_slack_ns,0.001108
 qcc,max_delays_ns,11.176
 qcc,period_ns,1.176
-qcc,power_mw,43.9712
-qcc,setup_slack_ns,0.006225
-qcc,synth_cells,57416
-qcc,timed_endpoints,101790
-qcc,wire_length_um,527637
+qcc,power_mw,43.9215
+qcc,setup_slack_ns,0.004314
+qcc,synth_cells,58342
+qcc,timed_endpoints,101692
+qcc,wire_length_um,520766
