@@ -156,8 +156,14 @@ of the fixes above. Its first global route stopped at the flow's gate
 with -28 ps of hold: the last slew repair had swapped hold delay cells
 for fast buffers where they drove slow nets. That step now keeps the
 hold cells as they are, so such a net is buffered instead, and hold
-repair follows it. The stage was then run again from the clock tree's
-database. It found 148 nets over the slew limit with its 30% margin,
+repair follows it. The first attempt's lines:
+
+.. code-block:: text
+
+    qcc global route worst setup 3.1 ps, worst hold -28.0 ps
+    Error: global_route.tcl, 88 qcc global route: timing too far from closure for detailed routing
+
+The stage was then run again from the clock tree's database. It found 148 nets over the slew limit with its 30% margin,
 added 258 buffers on 146 of them and 10 hold buffers, and ended at
 +3.1 ps of setup and +5.0 ps of hold. The clock tree stage moved 102
 stray core_clk flops to a nearer leaf.

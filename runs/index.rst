@@ -130,7 +130,9 @@ stages 8, and detailed routing 14 from run 7 on.
      - 60,839 placed, 65,312 after routing
    * - 11
      - ``5c8511e``, flow of ``17bee7f`` from a clean checkout
-     - synthesis to GDS and the whole sign-off run
+     - synthesis to GDS and the whole sign-off run; the first global
+       route stopped at the flow's gate (hold -28.0 ps) and was run
+       again from the clock tree's database
      - +30.2 placed, +3.1 after global route, +4.3 sign-off
      - 0 after global route, 0 sign-off
      - +5.0 after global route, +1.1 sign-off (FF)

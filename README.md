@@ -36,10 +36,12 @@ The block is one flat level, so flat timing is the sign-off timing
 itself. The RTL was frozen at `00d5b6a`, and the closure changes after
 it are recorded in runs/ (closure record) and the design review.
 
+Every figure in the table comes from run 11 (flow of `17bee7f`, RTL of `5c8511e`).
+
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Core clock, setup | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | +4.3 ps at SS in func, capture and mbist, +774.9 ps in shift; routed and extracted | sign-off run on run 11 |
-| Hold | 8 ps uncertainty, SS and FF, every mode | +1.1 ps worst (FF, every mode), +5.3 ps at SS | sign-off run on run 11 |
+| Hold | 8 ps uncertainty, SS and FF, every mode | +1.1 ps worst at FF (func, capture and shift; +1.6 ps in mbist), +5.3 ps at SS | sign-off run on run 11 |
 | Modes | func, shift, capture, mbist | all four constrained and timed at SS, TT and FF | sign-off run on run 11 |
 | Port budgets | front end 590 ps, DMA 470 ps, AXI4-Lite 1,060 ps | in the SDC at those values, port skew 38.3 ps at SS (core_clk, limit 58.8 ps) | `constraints/interfaces.sdc`, sign-off run on run 11 |
 | Vt mix | SLVT at most 32% of cells | 8.4% of 61,532 cells | `make checks` on run 11 |
@@ -47,7 +49,7 @@ it are recorded in runs/ (closure record) and the design review.
 | Layers | signals M1 to M7, M8 and M9 for power | no signal wire above M7; router 0 violations, DRC clean | floorplan check and sign-off routing on run 11 |
 | Size | about 50,000 placed instances (plan), corrected to the measured count | 60,735 placed (3,758 taps), 65,298 after the clock tree, hold repair and routing (2,589 hold buffers, against 13,781 in run 7) | runs/ run 11 |
 | Throughput | one operation every 2 cycles, one descriptor a cycle | `op_cycles` 2.0, `desc_cycles` 1.0, `aligned_desc_cycles` 1.0 | bench, `+test=workload` and `+test=prefetch`, sign-off run on run 11 |
-| Hit latency | at most 6 cycles at the pins | 5 and 6 | bench, `+test=hits` |
+| Hit latency | at most 6 cycles at the pins | 5 and 6 | bench, `+test=hits`, sign-off run on run 11 |
 | MBIST | under 50,000 cycles on the routed netlist | 5,595 core cycles on the routed netlist, all eight macros; through the TAP, done seen after 5,238 cycles, one stuck bit in a macro of each type reported | sign-off gatesim `test=bist` and `make test-dft` on run 11 |
 | Scan | 16 chains, lengths within 2% | 16 chains of 748 and 749 flops (0.13%), 6 lockup latches, shift clean through the routed netlist; one launch-on-capture pattern matches the synthesized netlist, which the proof against the RTL pairs register by register | `make checks` and `make test-dft` on run 11 |
 | IR drop | 3% at 1.25 times the workload's power | 2.23% (15.6 mV) on VDD, 1.49% on VSS, at the workload power of 43.92 mW, against 2.4% | sign-off run on run 11 |
