@@ -75,6 +75,136 @@ proc swap {inst master} {
 
 set swaps {}
 
+# port-register clock arrival by threshold flavour
+# Sign-off holds every register on a port path within 5% of the period (58.8 ps at
+# 850 MHz) of its clock's mean arrival, at every corner. Run 14 routed the gate of way 2's
+# eviction buffer on a 124 ps leaf, and its port registers arrived 82.2 ps after the mean
+# at SS, which the clock tree stage cannot mend (it delays early gated trees only). While
+# the port register farthest from the mean is past the target, the cells of its clock
+# path are tried from the register towards the root: a cell whose port registers all lie
+# more than half the target from the mean, on the same side, takes the next faster
+# flavour (slower, for an early register), and keeps it only if the largest offset of any
+# port register falls by 0.5 ps or more. A swap moves every register below the cell by
+# about the same time, so one near the mean would be pushed past it. Tried on run 14
+# without that rule, swaps up to the root of core_clk gained 3 ps more and cost 12 ps of
+# setup and 6 ps of hold before the repair below; with it, nine swaps took the worst port
+# register from 72.0 to 46.2 ps in this session's reading. The mean is the one that the
+# SDC's port budgets count from, measured by the same helper. The target sits 18.8 ps
+# inside the limit, because sign-off's own extraction of run 14 put the worst register
+# 10.2 ps farther from the mean than this session's (82.2 against 72.0 ps at SS).
+set skew_target 40e-12
+proc port_register_names {patterns} {
+    set registers [dict create]
+    foreach port [get_ports -quiet -filter "direction == input" $patterns] {
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            if {[$pin is_top_level_port]} continue
+            dict set registers [get_full_name [$pin instance]] 1
+        }
+    }
+    foreach port [get_ports -quiet -filter "direction == output" $patterns] {
+        foreach pin [get_fanin -to $port -startpoints_only -flat] {
+            if {[$pin is_top_level_port]} continue
+            dict set registers [get_full_name [$pin instance]] 1
+        }
+    }
+    return $registers
+}
+
+# {clock pin name: signed offset from the mean at the corner where it is largest}
+proc port_offsets {clock registers} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set offsets [dict create]
+    dict for {pin corners} $pins {
+        if {![dict exists $registers [get_full_name [$pin instance]]]} continue
+        set worst 0.0
+        dict for {corner time} $corners {
+            set off [expr {$time - [dict get $means $corner]}]
+            if {abs($off) > abs($worst)} { set worst $off }
+        }
+        dict set offsets [get_full_name $pin] $worst
+    }
+    return $offsets
+}
+
+proc worst_offset {offsets} {
+    set worst ""
+    set worst_off 0.0
+    dict for {pin off} $offsets {
+        if {abs($off) > abs($worst_off)} { set worst $pin; set worst_off $off }
+    }
+    return [list $worst $worst_off]
+}
+
+# The buffers, inverters and clock gates from a clock pin towards the root, nearest first.
+proc clock_path_cells {pin} {
+    set cells {}
+    while {1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} break
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq "" || [$driver is_top_level_port]} break
+        set inst [$driver instance]
+        set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV|ICG)} $master]} break
+        set input [lindex [get_pins -quiet -of_objects $inst -filter "direction == input"] 0]
+        foreach candidate [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+            if {[get_property $candidate lib_pin_name] eq "CLK"} { set input $candidate }
+        }
+        lappend cells [get_full_name $inst]
+        set pin $input
+    }
+    return $cells
+}
+
+set skew_swaps 0
+foreach {clock patterns} {core_clk {fe_* ntf_* dma_* scan_in* scan_out*} reg_clk axil_*} {
+    set registers [port_register_names $patterns]
+    set offsets [port_offsets $clock $registers]
+    lassign [worst_offset $offsets] worst worst_off
+    puts [format "qcc ECO: %s %d port registers, worst %+.1f ps from the mean at %s" \
+        $clock [dict size $offsets] [expr {$worst_off * 1e12}] $worst]
+    set below [dict create]
+    foreach pin [dict keys $offsets] {
+        foreach cell [clock_path_cells [get_pins $pin]] { dict lappend below $cell $pin }
+    }
+    set rejected [dict create]
+    for {set round 0} {$round < 60 && abs($worst_off) > $skew_target} {incr round} {
+        set step [expr {$worst_off > 0 ? -1 : 1}]
+        set kept 0
+        foreach cell [clock_path_cells [get_pins $worst]] {
+            if {[dict exists $rejected $cell,$step]} continue
+            set same 1
+            foreach other [dict get $below $cell] {
+                if {[dict get $offsets $other] * $worst_off <= 0
+                    || abs([dict get $offsets $other]) <= $skew_target / 2} { set same 0; break }
+            }
+            if {!$same} continue
+            set inst [get_cells $cell]
+            set before [[[sta::sta_to_db_inst $inst] getMaster] getName]
+            set master [flavour $before $step]
+            if {$master eq ""} continue
+            swap $inst $master
+            set trial [port_offsets $clock $registers]
+            lassign [worst_offset $trial] trial_worst trial_off
+            if {abs($trial_off) <= abs($worst_off) - 0.5e-12} {
+                lappend swaps [list [[sta::sta_to_db_inst $inst] getName] $master]
+                incr skew_swaps
+                puts [format "qcc ECO: %s %s to %s, worst port register %+.1f to %+.1f ps" \
+                    $clock $cell $master [expr {$worst_off * 1e12}] [expr {$trial_off * 1e12}]]
+                lassign [list $trial $trial_worst $trial_off] offsets worst worst_off
+                set kept 1
+                break
+            }
+            swap $inst $before
+            dict set rejected $cell,$step 1
+        }
+        if {!$kept} break
+    }
+    puts [format "qcc ECO: %s port registers within %.1f ps of the mean (%s) after the clock swaps, target %.1f" \
+        $clock [expr {abs($worst_off) * 1e12}] $worst [expr {$skew_target * 1e12}]]
+}
+puts "qcc ECO: $skew_swaps flavour swaps on port-register clock paths"
+
 # slew by threshold flavour
 # A net whose routed wire takes a pin past 300 ps at the slow corner, 20 ps inside the
 # kit's 320 ps limit, has its driver take the faster flavours. The hold round below may
@@ -106,6 +236,7 @@ proc net_driver_inst {pin_name} {
 
 set_max_transition 300 [current_design]
 set slew_fixed [dict create]
+set before_slew [llength $swaps]
 for {set round 0} {$round < 2} {incr round} {
     set done [dict create]
     foreach pin [slew_violators] {
@@ -121,7 +252,7 @@ for {set round 0} {$round < 2} {incr round} {
     }
     if {![dict size $done]} break
 }
-puts "qcc ECO: [llength $swaps] flavour swaps for slew, [llength [slew_violators]] pins still over 300 ps"
+puts "qcc ECO: [expr {[llength $swaps] - $before_slew}] flavour swaps for slew, [llength [slew_violators]] pins still over 300 ps"
 set_max_transition 320 [current_design]
 puts "qcc ECO: [llength [slew_violators]] pins over the 320 ps limit after the slew swaps"
 

@@ -39,6 +39,16 @@ proc scan_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Clock arrivals for the choice of chain ends below, taken while the timing graph still
+# matches the netlist: the timer crashed when asked once the old chains were cut.
+set end_mean [mean_clock_arrival core_clk slow]
+set end_arrival [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} { dict set end_arrival [$inst getName] $arrival }
+}
+
 # old stitching off
 # Lockup latches go with their nets. Every SI pin and every chain tail comes loose, and
 # a QN net that only fed the chain is reused below.
@@ -192,6 +202,112 @@ foreach member $first_stages {
     if {!$placed} { error "scan order: second stage [$second getName] of [$first getName] is in no chain" }
     puts "qcc scan order: [$first getName] ahead of [$second getName]"
 }
+
+# chain ends
+# A chain's first flop takes scan_in and its last drives scan_out, so both are port
+# registers, which sign-off holds within 5% of the period (58.8 ps) of the core_clk mean
+# arrival. Cut where the sequence fell, run 14 began chain 7 and ended chain 6 on flops of
+# u_miss.g_evict[2], behind a clock gate whose tree came out 82.2 ps late on the routed
+# wires, and began chain 9 on a flop of the lookup's gated stage-4 tree. A gated tree's
+# arrival is poorly known before routing (run 12's estimate here was 41 ps off), while
+# the ungated leaves are balanced by the tree builder. So each chain begins and ends on a
+# flop of an ungated core_clk leaf: an end that is not on one, or whose estimated arrival
+# here is more than 30 ps from the mean, gives its place to the flop of the chain nearest
+# to it that is on one within 30 ps, which moves to the end. Gated trees fill stretches of
+# the sequence: in run 14's tree, eight of the 32 ends had no ungated flop among the 40
+# nearest in the chain. Synchronizer stages stay where the rule above put them.
+proc leaf_gated {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return 0 }
+        set driver [scan_driver $net]
+        if {$driver eq ""} { return 1 }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { return 1 }
+        set net [$input getNet]
+    }
+    return 1
+}
+
+set end_gated [dict create]
+proc end_offset {member} {
+    lassign $member inst x y domain
+    if {$domain ne "core_clk"} { return "" }
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![dict exists $::end_gated [$leaf getName]]} {
+        dict set ::end_gated [$leaf getName] [leaf_gated $leaf]
+    }
+    if {[dict get $::end_gated [$leaf getName]]} { return "" }
+    if {![dict exists $::end_arrival [$inst getName]]} { return "" }
+    return [expr {abs([dict get $::end_arrival [$inst getName]] - $::end_mean)}]
+}
+
+# a first stage or a flop beside one (its second stage), in either direction of the chain
+proc synchronizer_stage {chain index} {
+    foreach near [list [expr {$index - 1}] $index [expr {$index + 1}]] {
+        if {$near < 0 || $near >= [llength $chain]} continue
+        if {[string match *first_stage* [[lindex $chain $near 0] getName]]} { return 1 }
+    }
+    return 0
+}
+
+# The index of the chain's new end: 0 if its end is on an ungated core_clk leaf within
+# 30 ps of the mean, else the flop of the chain nearest to the end that is, or failing
+# that the ungated one nearest the mean; -1 if the chain has no ungated core_clk flop.
+# A first version let the tail take the flop just moved to the head (chain 11 of run 14's
+# tree).
+proc end_choice {chain} {
+    set offset [end_offset [lindex $chain 0]]
+    if {$offset ne "" && $offset <= 30 && ![synchronizer_stage $chain 0]} { return 0 }
+    lassign [lindex $chain 0] end x y
+    set near -1
+    set near_distance inf
+    set closest -1
+    set closest_offset inf
+    # the chain's other end, already chosen, is not a candidate
+    for {set index 0} {$index < [llength $chain] - 1} {incr index} {
+        if {[synchronizer_stage $chain $index]} continue
+        set offset [end_offset [lindex $chain $index]]
+        if {$offset eq ""} continue
+        if {$offset < $closest_offset} {
+            set closest $index
+            set closest_offset $offset
+        }
+        if {$offset > 30} continue
+        lassign [lindex $chain $index] inst member_x member_y
+        set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+        if {$distance < $near_distance} {
+            set near $index
+            set near_distance $distance
+        }
+    }
+    return [expr {$near >= 0 ? $near : $closest}]
+}
+
+set ends_moved 0
+for {set i 0} {$i < $chain_count} {incr i} {
+    foreach end {head tail} {
+        set chain [expr {$end eq "head" ? $chains($i) : [lreverse $chains($i)]}]
+        set before [[lindex $chain 0 0] getName]
+        set index [end_choice $chain]
+        if {$index < 0} {
+            puts "qcc scan order: chain $i $end $before stays, as the chain has no flop of an ungated core_clk leaf"
+            continue
+        }
+        if {$index > 0} {
+            set member [lindex $chain $index]
+            set chain [linsert [lreplace $chain $index $index] 0 $member]
+            incr ends_moved
+            puts [format "qcc scan order: chain %d %s %s for %s, %.1f ps from the core_clk mean, %.1f um away" \
+                $i $end [[lindex $member 0] getName] $before [end_offset $member] \
+                [expr {(abs([lindex $member 1] - [lindex $chain 1 1]) + abs([lindex $member 2] - [lindex $chain 1 2])) \
+                / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+        }
+        set chains($i) [expr {$end eq "head" ? $chain : [lreverse $chain]}]
+    }
+}
+puts "qcc scan order: $ends_moved chain ends moved onto ungated core_clk leaves"
 
 # stitching
 # As in the first stitch: SDFH passes QN on, and a low-transparent DLLx1 on the

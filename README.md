@@ -107,7 +107,7 @@ Debian's `rumur`.
 | `make ci` | What `.ci/run` calls: `make test`, the flow through global placement with its constraint gate and the floorplan check, the check's failing case, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, scan-flop swap, power grid and placement, with a timing report per mode in `build/flow/reports/` |
 | `make model` | The Murphi protocol models (outside CI) |
-| `make signoff` | Every stage to GDS (synthesis that keeps every register of the RTL, placement with nets above 64 loads split, scan stitch, clock tree of leaves of at most 20 flops with a clock buffer for each macro, stray flops moved to their nearest leaf or onto a leaf buffer of their own, early gated trees delayed, the chains stitched again by clock leaf with each synchronizer's stages together, global route with a last slew repair, detailed route, the ECO stage, fill), the project's own checks and `make test-dft`, then the whole sign-off run; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | Every stage to GDS (synthesis that keeps every register of the RTL, placement with nets above 64 loads split, scan stitch, clock tree of leaves of at most 20 flops with a clock buffer for each macro, stray flops moved to their nearest leaf or onto a leaf buffer of their own, early gated trees delayed, the chains stitched again by clock leaf with each synchronizer's stages together and each chain's ends on ungated core_clk leaves, global route with a last slew repair, detailed route, the ECO stage of threshold-flavour swaps for port-register clock arrival, slew, setup and hold, fill), the project's own checks and `make test-dft`, then the whole sign-off run; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make hold-groups` | The hold buffers of a saved stage (`FLOW_HOLD_DB`, by default `6_final.odb`) grouped by the endpoints they serve |
 | `make unit-size` | Cells of each unit from a synthesis that keeps the hierarchy (`build/flow/unit_size.txt`) |
 | `make views` | The hand-off views of the routed database in `build/views/`: GDS, abstract LEF, netlists with and without fill and taps, SPEF, each mode's constraints, Liberty models at SS, TT and FF with their port timing against the block's, and the pin order, each read back by OpenROAD or OpenSTA (`VIEWS_DB` names another database) |
