@@ -288,8 +288,10 @@ shift on ``core_clk`` and ``reg_clk`` at 100 MHz with ``scan_en`` and
 ``test_mode`` high, and capture at speed with ``scan_en`` low and
 ``test_mode`` high. Both tie to 0 in mission mode. The chains contain
 every ``core_clk`` and ``reg_clk`` flop, with lockup latches where they
-cross between the two trees. The TAP is not on the chains, and the tester
-holds ``trst_n`` low during scan.
+cross between the two trees. Each chain begins and ends on a flop of an
+ungated ``core_clk`` leaf, so that the scan ports count from registers
+near the ``core_clk`` mean arrival. The TAP is not on the chains, and the
+tester holds ``trst_n`` low during scan.
 
 The TAP is a plain IEEE 1149.1 port (``tck``, ``tms``, ``tdi``, ``tdo``,
 ``trst_n``) with a 4-bit instruction register, and ``tdo`` changes on the
@@ -324,13 +326,13 @@ Open items
 ----------
 
 The whole sign-off run on run 13 ends SIGNOFF PASS. The same flow built
-from an empty checkout (run 14) ends SIGNOFF FAIL on one check, which
-``signoff/pending`` holds as ``qcc:clocks``. The port skew of core_clk
-was 82.2 ps at SS against 58.8 ps there, on two registers of the
-eviction buffer of way 2 (``u_miss.g_evict[2]``) whose gated tree hangs
-off a slow leaf. A top balanced to run 14's latency would see those two
-registers about 23 ps later than the limit allows. Every figure in this
-document is run 13's.
+from an empty checkout (run 14) ended SIGNOFF FAIL on the port skew of
+core_clk, 82.2 ps at SS against 58.8 ps, on two registers that were
+port registers only as scan chain ends. With chain ends on ungated
+leaves, run 15 from an empty checkout has a port skew of 21.7 ps, and
+ends SIGNOFF FAIL on one hold path, which ``signoff/pending`` holds as
+``qcc:slack``: ``scan_in[15]`` to the first flop of chain 15, -4.3 ps at
+SS and -0.4 ps at FF. Every figure in this document is run 13's.
 
 ``signoff/pending`` also lists the bench's known weaknesses, each with
 what it leaves unchecked.

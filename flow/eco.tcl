@@ -8,16 +8,6 @@ set eco_input [expr {[info exists ::env(FLOW_ECO_INPUT)] ? $::env(FLOW_ECO_INPUT
 read_db $build/$eco_input
 set block [ord::get_db_block]
 
-# constraints, as in the flow stages
-set ::clock_tree_built 1
-read_sdc $constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-set_multicycle_path 8 -setup -start -from [get_ports scan_en]
-set_multicycle_path 7 -hold -start -from [get_ports scan_en]
-source [file join [file dirname [info script]] port_hold.tcl]
-port_hold_margin
-
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG*}
@@ -38,9 +28,26 @@ proc extract_routed {spef} {
     foreach corner {slow fast} { read_spef -corner $corner $spef }
 }
 extract_routed $build/6_eco_before.spef
+
+# constraints, as in the flow stages
+# They are read once the extracted wires are in, so that the port budgets count from
+# the register that the SDC chooses on those wires, as sign-off chooses it. Read before
+# them (runs to 15), the choice fell on u_regs.counters[148], 11.6 ps later at SS than
+# sign-off's u_prefetch.fe_desc_data[66] in this stage's timing, and sign-off found the
+# hold of scan_in[15] at -4.3 ps at SS where this stage had +7.7 ps before its margin.
+set ::clock_tree_built 1
+read_sdc $constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_multicycle_path 8 -setup -start -from [get_ports scan_en]
+set_multicycle_path 7 -hold -start -from [get_ports scan_en]
+source [file join [file dirname [info script]] port_hold.tcl]
+port_hold_margin
+
 puts "qcc before the ECO"
 report_checks -path_delay max -scenes slow -format slack_only
 report_checks -path_delay min -scenes fast -format slack_only
+report_checks -path_delay min -scenes slow -format slack_only
 report_tns -max
 report_tns -min
 
@@ -87,7 +94,7 @@ set swaps {}
 # port register falls by 0.5 ps or more. A swap moves every register below the cell by
 # about the same time, so one near the mean would be pushed past it. Tried on run 14
 # without that rule, swaps up to the root of core_clk gained 3 ps more and cost 12 ps of
-# setup and 6 ps of hold before the repair below; with it, nine swaps took the worst port
+# setup before the repair below; with it, nine swaps took the worst port
 # register from 72.0 to 46.2 ps in this session's reading. The mean is the one that the
 # SDC's port budgets count from, measured by the same helper. The target sits 18.8 ps
 # inside the limit, because sign-off's own extraction of run 14 put the worst register
@@ -258,7 +265,9 @@ puts "qcc ECO: [llength [slew_violators]] pins over the 320 ps limit after the s
 
 # Each path is repaired to 2 ps of setup or 1 ps of hold, as the extracted wires here
 # are sign-off's own.
-foreach {check corner step target limit} {max slow -1 2e-12 300 min fast 1 1e-12 300} {
+# Hold is repaired at SS as well as at FF: the clock skew grows at SS faster than a
+# port's input buffer, and run 15's one sign-off miss was hold at SS.
+foreach {check corner step target limit} {max slow -1 2e-12 300 min fast 1 1e-12 300 min slow 1 1e-12 300} {
     set tried [dict create]
     for {set round 0} {$round < $limit} {incr round} {
         set path [lindex [find_timing_paths -path_delay $check -scenes $corner -sort_by_slack -group_path_count 1] 0]
@@ -302,5 +311,6 @@ odb::write_db $routed $build/6_eco.odb
 puts "qcc after the ECO"
 report_checks -path_delay max -scenes slow -format slack_only
 report_checks -path_delay min -scenes fast -format slack_only
+report_checks -path_delay min -scenes slow -format slack_only
 report_tns -max
 report_tns -min

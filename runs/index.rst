@@ -175,6 +175,19 @@ stages 8, and detailed routing 14 from run 7 on.
      - 0 router; 0 in GDS beyond stock
      - 9,524 after routing
      - 60,861 placed, 66,424 after routing
+   * - 15
+     - ``5c8511e``, flow of ``0327641`` (chain ends on ungated leaves),
+       empty checkout
+     - every stage to GDS and the whole sign-off run: SIGNOFF FAIL on
+       one hold path (scan_in[15], -4.3 ps at SS); port skew 21.7 ps
+     - -4.5 after global route, +4.9 sign-off
+     - -31.0 after global route, 0 sign-off
+     - +5.0 after global route (6 ps port margin included), -4.3
+       sign-off (SS), -0.4 (FF)
+     - 0
+     - 0 router; 0 in GDS beyond stock
+     - 9,458 after routing
+     - 60,861 placed, 65,769 after routing
 
 Records:
 
@@ -197,3 +210,6 @@ Records:
   leaves, the synchronizers in the scan chains and input-port hold.
 * ``10_clean_checkout.rst``: run 14, the release flow from an empty
   checkout, where it parted from run 13 and the late gated branch.
+* ``11_chain_ends.rst``: run 15, the chain ends that made run 14's port
+  registers, the ECO stage's clock swaps, the global route repeated on
+  one machine, and the hold miss at scan_in[15].

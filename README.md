@@ -39,9 +39,20 @@ way 2 whose gated tree hangs off a slow leaf. Its other 27 checks passed,
 setup at +3.4 ps and hold at +1.5 ps among them, as did `make checks`,
 `make test-dft` and `make views` (runs/, clean checkout record). A
 single `make signoff` from an empty checkout has therefore not yet given
-SIGNOFF PASS, and the row `qcc:clocks` in `signoff/pending` says so.
+SIGNOFF PASS.
 
-`signoff/pending` holds that one check. It also lists the bench's known weaknesses
+Run 15 is `make signoff` from an empty clone of `0327641`, whose flow
+begins and ends every scan chain on an ungated core_clk leaf: run 14's
+two failing registers were port registers only as chain ends. Its port
+skew is 21.7 ps at SS, and its whole sign-off run ends SIGNOFF FAIL on one
+hold path, scan_in[15] to the head of chain 15, at -4.3 ps at SS and
+-0.4 ps at TT and FF in every mode, with setup at +4.9 ps and the other
+checks passing (runs/, chain ends record). The ECO stage had counted
+that port from another reference register than sign-off and repaired
+hold at FF alone; both are changed after run 15 and have not yet been
+through a run from an empty checkout.
+
+`signoff/pending` holds that one check as `qcc:slack`. It also lists the bench's known weaknesses
 and the design review's open functional rows (C9, V4, V6, V8 and V10),
 each of which is stated in the Interface document.
 
