@@ -330,9 +330,9 @@ from an empty checkout (run 14) ended SIGNOFF FAIL on the port skew of
 core_clk, 82.2 ps at SS against 58.8 ps, on two registers that were
 port registers only as scan chain ends. With chain ends on ungated
 leaves, run 15 from an empty checkout has a port skew of 21.7 ps, and
-ends SIGNOFF FAIL on one hold path, which ``signoff/pending`` holds as
-``qcc:slack``: ``scan_in[15]`` to the first flop of chain 15, -4.3 ps at
-SS and -0.4 ps at FF. Every figure in this document is run 13's.
+ends SIGNOFF FAIL on one hold path, ``scan_in[15]`` to the first flop of
+chain 15, -4.3 ps at SS and -0.4 ps at FF; ``signoff/pending`` lists no
+timing item. Every figure in this document is run 13's.
 
 ``signoff/pending`` also lists the bench's known weaknesses, each with
 what it leaves unchecked.

@@ -52,7 +52,8 @@ that port from another reference register than sign-off and repaired
 hold at FF alone; both are changed after run 15 and have not yet been
 through a run from an empty checkout.
 
-`signoff/pending` holds that one check as `qcc:slack`. It also lists the bench's known weaknesses
+`signoff/pending` lists no timing item, so a run that still misses that
+path ends SIGNOFF FAIL. It lists the bench's known weaknesses
 and the design review's open functional rows (C9, V4, V6, V8 and V10),
 each of which is stated in the Interface document.
 
