@@ -36,7 +36,7 @@ tree from the pins, so the chip must deliver the two clocks to the pins
 with aligned edges, as it does for any pair of synchronous clocks. Both
 functional clocks run at 100 MHz from the same pins during scan shift.
 
-The block's own trees, in run 13, are given below. The latency is the
+The block's own trees, in run 16, are given below. The latency is the
 mean arrival at the registers from the clock pin, and the top must
 balance its own trees to it. The port skew is the largest distance of a
 port register's arrival from that mean.
@@ -50,25 +50,25 @@ port register's arrival from that mean.
      - Latency FF (ps)
      - Port skew SS (ps)
    * - ``core_clk``
-     - 307.1
-     - 227.5
-     - 184.6
-     - 34.9 (limit 58.8)
+     - 294.8
+     - 222.3
+     - 184.3
+     - 21.1 (limit 58.8)
    * - ``reg_clk``
-     - 325.9
-     - 242.0
-     - 193.5
-     - 10.6 (limit 117.6)
+     - 319.7
+     - 236.5
+     - 188.2
+     - 8.8 (limit 117.6)
    * - ``tck``
-     - 84.8
-     - 61.4
-     - 48.7
-     - 11.9
+     - 84.9
+     - 61.5
+     - 48.8
+     - 11.7
 
-The largest skew between any two registers of ``core_clk`` is 80.4 ps
+The largest skew between any two registers of ``core_clk`` is 97.4 ps
 at SS. Each macro takes its clock from a buffer of its own, fed next to
 the leaf buffer nearest to it, so the macros see about the flops'
-insertion delay. The worst clock-pin slew of a register is 51.4 ps at TT
+insertion delay. The worst clock-pin slew of a register is 57.4 ps at TT
 against 60 ps.
 
 Resets
@@ -250,16 +250,16 @@ in two rows at the centre line plus and minus 25 um, as the sign-off
 analysis assumes. The abstract carries the M8 and M9 straps as supply
 pins, so the top's grid can join them anywhere.
 
-In run 13 the sustained workload (``+test=workload``, 7,068 ns at TT)
-draws 44.61 mW, of which 28.30 mW is the eight macros, 5.59 mW the clock
+In run 16 the sustained workload (``+test=workload``, 7,068 ns at TT)
+draws 44.65 mW, of which 28.31 mW is the eight macros, 5.61 mW the clock
 trees and 1.14 mW leakage. The drop limit is 3% at 1.25 times the
 workload's power, which is 2.4% at the workload's power itself. The
 block's own drop, fed from the bumps as above, is 2.25% (15.7 mV) on VDD
-at ``u_cpl.u_ram`` and 1.50% on VSS. Scaled to 1.25 times the power, VDD
+at ``u_cpl.u_ram`` and 1.51% on VSS. Scaled to 1.25 times the power, VDD
 drops 2.81%, which leaves 0.19% of the 3% for the top's grid between the
 bumps and the block's M9 straps. The SRAM macros have only a typical
 view in the kit, so their power, and the drop and total that rest on it,
-are estimates. That view gives the eight macros 28.30 mW, well above the
+are estimates. That view gives the eight macros 28.31 mW, well above the
 8.2 mW of the planning assumption (1.2 mW for each 256x128 macro and
 0.5 mW for each smaller one), so the drop above errs high.
 
@@ -325,14 +325,10 @@ Not done by the block
 Open items
 ----------
 
-The whole sign-off run on run 13 ends SIGNOFF PASS. The same flow built
-from an empty checkout (run 14) ended SIGNOFF FAIL on the port skew of
-core_clk, 82.2 ps at SS against 58.8 ps, on two registers that were
-port registers only as scan chain ends. With chain ends on ungated
-leaves, run 15 from an empty checkout has a port skew of 21.7 ps, and
-ends SIGNOFF FAIL on one hold path, ``scan_in[15]`` to the first flop of
-chain 15, -4.3 ps at SS and -0.4 ps at FF; ``signoff/pending`` lists no
-timing item. Every figure in this document is run 13's.
+The whole sign-off run on run 16, built from an empty checkout, ends
+SIGNOFF PASS, and ``signoff/pending`` lists no timing item. Its margins
+are small (setup +3.3 ps at SS, hold +2.2 ps at FF). Every figure in
+this document is run 16's.
 
 ``signoff/pending`` also lists the bench's known weaknesses, each with
 what it leaves unchecked.

@@ -188,6 +188,19 @@ stages 8, and detailed routing 14 from run 7 on.
      - 0 router; 0 in GDS beyond stock
      - 9,458 after routing
      - 60,861 placed, 65,769 after routing
+   * - 16
+     - ``5c8511e``, flow of ``08bd0ee`` (ECO constraints after
+       extraction, hold repair at SS and FF), empty checkout, pending
+       list of ``741f15b``
+     - every stage to GDS and the whole sign-off run: SIGNOFF PASS
+     - -0.9 after global route, +3.3 sign-off
+     - -1.3 after global route, 0 sign-off
+     - +5.0 after global route (6 ps port margin included), +2.2
+       sign-off (FF)
+     - 0
+     - 0 router; 0 in GDS beyond stock
+     - 9,444 after routing
+     - 60,861 placed, 65,612 after global route
 
 Records:
 
@@ -213,3 +226,5 @@ Records:
 * ``11_chain_ends.rst``: run 15, the chain ends that made run 14's port
   registers, the ECO stage's clock swaps, the global route repeated on
   one machine, and the hold miss at scan_in[15].
+* ``12_clean_pass.rst``: run 16, the first ``make signoff`` from an empty
+  checkout that ends SIGNOFF PASS, and release 1.3.

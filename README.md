@@ -16,84 +16,72 @@ and clocking), `interface.rst` (ports, registers and behaviour),
 
 ## Status
 
-Signed off on one build, which a build from an empty checkout did not
-repeat. Run 13 ran `make signoff` on the flow of `3f82740` (RTL of
-`5c8511e`) and its whole sign-off run ends SIGNOFF PASS with 28 checks
-passing, among them setup and hold in every mode at SS, TT and FF, the
-proof of the final netlist against the RTL (every one of 12,094
-registers and 951 macro inputs), clock-pin slew, electrical, crossings,
-DRC, LVS, IR drop and the outline goal. The project's own checks and the
-test runs of `make test-dft` pass on the same build.
+Signed off from an empty checkout. Run 16 is `make signoff
+SIGNOFF_ARGS=--record` in an empty clone of `08bd0ee` (RTL of
+`5c8511e`), moved forward before any stage read a changed file to
+`741f15b`, whose only changes are the pending list and documents. Its
+whole sign-off run ends SIGNOFF PASS with 28 checks passing, among them
+setup and hold in every mode at SS, TT and FF, port skew, the proof of
+the final netlist against the RTL (every one of 12,038 registers and 951
+macro inputs), clock-pin slew, electrical, crossings, DRC, LVS, IR drop
+and the outline goal. `make checks`, `make test-dft` and `make views`
+pass on the same build (runs/, clean pass record).
 
-Run 13 was not built from an empty checkout. It ran in the checkout of
-runs 11 and 12, moved forward with `git pull`, so make took synthesis,
-the floorplan, the scan swap and the grid from run 11, and placement and
-the scan stitch from run 12, whose inputs are the same files, and redid
-every stage from the clock tree on (runs/, clock leaves record).
+Runs 13 to 15 are the way there: run 13 passed in a checkout that kept
+earlier stages, run 14 from an empty checkout failed on port skew, and
+run 15 on one hold path at a scan input (runs/, clean checkout and chain
+ends records). The margins of run 16 are small (setup +3.3 ps, hold
++2.2 ps), and global route does not repeat exactly across machines, so
+a build on another machine can give other figures from the same commit.
 
-Run 14 is `make signoff` from an empty clone of `1ce95d8`, with the same
-flow and RTL. It matched run 13 up to the clock tree, took other global
-routes, and ended SIGNOFF FAIL on the port skew of core_clk: 82.2 ps at
-SS against the limit of 58.8 ps, on two eviction-buffer registers of
-way 2 whose gated tree hangs off a slow leaf. Its other 27 checks passed,
-setup at +3.4 ps and hold at +1.5 ps among them, as did `make checks`,
-`make test-dft` and `make views` (runs/, clean checkout record). A
-single `make signoff` from an empty checkout has therefore not yet given
-SIGNOFF PASS.
-
-Run 15 is `make signoff` from an empty clone of `0327641`, whose flow
-begins and ends every scan chain on an ungated core_clk leaf: run 14's
-two failing registers were port registers only as chain ends. Its port
-skew is 21.7 ps at SS, and its whole sign-off run ends SIGNOFF FAIL on one
-hold path, scan_in[15] to the head of chain 15, at -4.3 ps at SS and
--0.4 ps at TT and FF in every mode, with setup at +4.9 ps and the other
-checks passing (runs/, chain ends record). The ECO stage had counted
-that port from another reference register than sign-off and repaired
-hold at FF alone; both are changed after run 15 and have not yet been
-through a run from an empty checkout.
-
-`signoff/pending` lists no timing item, so a run that still misses that
-path ends SIGNOFF FAIL. It lists the bench's known weaknesses
-and the design review's open functional rows (C9, V4, V6, V8 and V10),
-each of which is stated in the Interface document.
+`signoff/pending` lists no timing item. It lists the bench's known
+weaknesses and the design review's open functional rows (C9, V4, V6, V8
+and V10), each of which is stated in the Interface document.
 
 The block is one flat level, so flat timing is the sign-off timing
 itself. The RTL was frozen at `00d5b6a`, and the closure changes after
 it are recorded in runs/ (closure record) and the design review.
 
-Every figure in the table comes from run 13 (flow of `3f82740`, RTL of `5c8511e`).
+Every figure in the table comes from run 16 (flow of `08bd0ee`, RTL of `5c8511e`).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | +2.2 ps at SS in func, capture and mbist, +765.2 ps in shift; routed and extracted | sign-off run on run 13 |
-| Hold | 8 ps uncertainty, SS and FF, every mode | +1.3 ps worst at FF, +4.4 ps at TT, +5.7 ps at SS, in every mode | sign-off run on run 13 |
-| Modes | func, shift, capture, mbist | all four constrained and timed at SS, TT and FF | sign-off run on run 13 |
-| Port budgets | front end 590 ps, DMA 470 ps, AXI4-Lite 1,060 ps | in the SDC at those values, port skew 34.9 ps at SS (core_clk, limit 58.8 ps) | `constraints/interfaces.sdc`, sign-off run on run 13 |
-| Clock-pin slew | 60 ps at TT | 51.4 ps worst, none of 12,048 pins over | sign-off run on run 13 |
-| Vt mix | SLVT at most 32% of cells | 8.4% of 61,605 cells | `make checks` on run 13 |
-| Outline | 4:1 at 53% starting utilization | 370.44 x 92.61 um (34,306 um2, goal at most 34,500), 53.9% | floorplan check on run 13 |
-| Layers | signals M1 to M7, M8 and M9 for power | no signal wire above M7; router 0 violations, DRC clean | floorplan check and sign-off routing on run 13 |
-| Size | about 50,000 placed instances (plan), corrected to the measured count | 60,861 placed (3,758 taps), 65,371 after the clock tree, hold repair and routing (2,464 hold buffers, against 13,781 in run 7) | runs/ run 13 |
-| Throughput | one operation every 2 cycles, one descriptor a cycle | `op_cycles` 2.0, `desc_cycles` 1.0, `aligned_desc_cycles` 1.0 | bench, `+test=workload` and `+test=prefetch`, sign-off run on run 13 |
-| Hit latency | at most 6 cycles at the pins | 5 and 6 | bench, `+test=hits`, sign-off run on run 13 |
-| MBIST | under 50,000 cycles on the routed netlist | 5,595 core cycles on the routed netlist, all eight macros; through the TAP, done seen after 5,238 cycles, one stuck bit in a macro of each type reported | sign-off gatesim `test=bist` and `make test-dft` on run 13 |
-| Scan | 16 chains, lengths within 2% | 16 chains of 748 to 750 flops (0.27%), 10 lockup latches, shift clean through the routed netlist; one launch-on-capture pattern matches the synthesized netlist, which the proof against the RTL pairs register by register | `make checks` and `make test-dft` on run 13 |
-| IR drop | 3% at 1.25 times the workload's power | 2.25% (15.7 mV) on VDD, 1.50% on VSS, at the workload power of 44.61 mW, against 2.4% | sign-off run on run 13 |
-| Coverage | 90% of lines and branches | 100% of 1,425 lines, 99.6% of 776 branches | sign-off run on run 13 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 19 of 20 (95%) | sign-off run on run 13 |
+| Core clock, setup | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | +3.3 ps at SS in func and capture, +7.3 ps in mbist, +766.2 ps in shift; routed and extracted | sign-off run on run 16 |
+| Hold | 8 ps uncertainty, SS and FF, every mode | +2.2 ps worst at FF, +8.8 ps at TT, +14.2 ps at SS, in every mode | sign-off run on run 16 |
+| Modes | func, shift, capture, mbist | all four constrained and timed at SS, TT and FF | sign-off run on run 16 |
+| Port budgets | front end 590 ps, DMA 470 ps, AXI4-Lite 1,060 ps | in the SDC at those values, port skew 21.1 ps at SS (core_clk, limit 58.8 ps) | `constraints/interfaces.sdc`, sign-off run on run 16 |
+| Clock-pin slew | 60 ps at TT | 57.4 ps worst, none of 12,048 pins over | sign-off run on run 16 |
+| Vt mix | SLVT at most 32% of cells | 8.4% of 61,846 cells | `make checks` on run 16 |
+| Outline | 4:1 at 53% starting utilization | 370.44 x 92.61 um (34,306 um2, goal at most 34,500), 53.9% | floorplan check on run 16 |
+| Layers | signals M1 to M7, M8 and M9 for power | no signal wire above M7; router 0 violations, DRC clean | floorplan check and sign-off routing on run 16 |
+| Size | about 50,000 placed instances (plan), corrected to the measured count | 60,861 placed (3,758 taps), 65,612 after the clock tree, hold repair and global route; 61,846 cells and 9,444 um2 in sign-off's count | runs/ run 16 |
+| Throughput | one operation every 2 cycles, one descriptor a cycle | `op_cycles` 2.0, `desc_cycles` 1.0, `aligned_desc_cycles` 1.0 | bench, `+test=workload` and `+test=prefetch`, sign-off run on run 16 |
+| Hit latency | at most 6 cycles at the pins | 5 and 6 | bench, `+test=hits`, sign-off run on run 16 |
+| MBIST | under 50,000 cycles on the routed netlist | 5,595 core cycles on the routed netlist, all eight macros; through the TAP, done seen after 5,238 cycles, one stuck bit in a macro of each type reported | sign-off gatesim `test=bist` and `make test-dft` on run 16 |
+| Scan | 16 chains, lengths within 2% | 16 chains of 748 to 750 flops (0.27%), 10 lockup latches, shift clean through the routed netlist; one launch-on-capture pattern matches the synthesized netlist, which the proof against the RTL pairs register by register | `make checks` and `make test-dft` on run 16 |
+| IR drop | 3% at 1.25 times the workload's power | 2.25% (15.7 mV) on VDD, 1.51% on VSS, at the workload power of 44.65 mW, against 2.4% | sign-off run on run 16 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off run on run 16 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 19 of 20 (95%) | sign-off run on run 16 |
 
 ## Releases
 
-Release 1.2 is the commit tagged `qcc-1.2`. It carries the RTL of
-`5c8511e` and the flow of `3f82740`, and run 13 of that flow ends
-SIGNOFF PASS (runs/, clock leaves record), built as the Status section
-says. The hand-off views (`make views`) were built and read back from
+Release 1.3 is the commit tagged `qcc-1.3`. It carries the RTL of
+`5c8511e` and the flow of `08bd0ee`, and run 16, built from an empty
+checkout, ends SIGNOFF PASS as the Status section says. The hand-off
+views (`make views`) were built and read back from run 16's database,
+and the test hand-off files (`make test-dft`) come from the same build.
+`signoff run --release` on run 16's build ends SIGNOFF PASS with 29
+checks passing (runs/, clean pass record).
+
+Release 1.2 (tag `qcc-1.2`, flow of `3f82740`) is run 13, which ends
+SIGNOFF PASS in a checkout that kept earlier stages (runs/, clock leaves
+record). The hand-off views (`make views`) were built and read back from
 run 13's database, and the test hand-off files (`make test-dft`) come
 from the same build. `signoff run --release` on run 13's build ends
 SIGNOFF PASS with 29 checks passing (runs/, hand-off record). The
-same flow built from an empty clone (run 14) ends SIGNOFF FAIL on the
-port skew of core_clk, as the Status section says, so release 1.2 is
-signed off on run 13's build alone.
+same flow built from an empty clone (run 14) ended SIGNOFF FAIL on the
+port skew of core_clk, so release 1.2 is signed off on run 13's build
+alone.
 
 Release 1.1 (tag `qcc-1.1`, flow of `17bee7f`) is run 11, whose sign-off
 run ended SIGNOFF FAIL on electrical with clocks open.
