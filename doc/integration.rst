@@ -76,9 +76,10 @@ Resets
 
 ``core_rst_n``, ``reg_rst_n`` and ``trst_n`` are active low and may be
 asserted and released in any order and at any time. The first two are
-synchronized inside the block and take effect within three cycles of
-their own clock. The effect of each reset alone is given in the
-Interface document, section Resets. For the chip the points to note are:
+synchronized inside the block for assertion as well as release, so each
+must be held low for at least three cycles of its own clock. The effect
+of each reset alone is given in the Interface document, section Resets.
+For the chip the points to note are:
 
 * A core reset drops every cached context, dirty ones included. The chip
   must flush the queues it cares about (INVALIDATE) before it resets the

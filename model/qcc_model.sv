@@ -157,6 +157,7 @@ package qcc_model_pkg;
     int count;
     longint done_cycle;
     bit optional;
+    bit silent;         // written before an INIT or INVALIDATE of the queue answered OK
     int event_low;
   } run_t;
 
@@ -167,6 +168,7 @@ package qcc_model_pkg;
     bit answered;
     bit [17:0] value;
     int verdict;        // 0 no notification, 1 notification, 2 depends on the run
+    bit plain;          // no run it covers can have been notified on its cached fields
   } event_read_t;
 
   typedef struct {
@@ -197,6 +199,8 @@ package qcc_model_pkg;
     int notifications;
     int run_sizes[$];
     bit obligation;
+    longint closed_at = -1;
+    int silent_reads = 0;
 
     function new(bit [11:0] id, bit [127:0] host_word);
       qid = id;
@@ -470,12 +474,14 @@ package qcc_model_pkg;
         return;
       end
       entry = state.requests.pop_front();
+      trace(qid, $sformatf("response op %0d tag %h status %0d", entry.op, tag, status));
       if (entry.tag != tag)
         fail($sformatf("fe_rsp for queue %h has tag %h, but the oldest request in flight has tag %h", qid, tag, entry.tag));
       exact = state.word;
       case (entry.op)
         OP_INIT: begin
-          // INIT of a queue that prefetch still serves is refused and has no effect
+          // INIT of a queue that prefetch still serves, or whose completions
+          // still have work in the block, is refused and has no effect
           if (status == ST_RETRY) begin
             closing[int'(qid)] = 1;
             return;
@@ -494,6 +500,7 @@ package qcc_model_pkg;
             kicked.delete(int'(qid));
           if (data != exact)
             fail($sformatf("INIT of queue %h returned %s, expected %s", qid, context_text(data), context_text(exact)));
+          close_work(state, "INIT");
           state.load(exact);
           return;
         end
@@ -511,6 +518,7 @@ package qcc_model_pkg;
           closing.delete(int'(qid));
           if (status != ST_OK)
             fail($sformatf("op %0d on queue %h answered status %0d", entry.op, qid, status));
+          close_work(state, "INVALIDATE");
         end
         OP_READ: begin
           if (status != ST_OK)
@@ -537,6 +545,33 @@ package qcc_model_pkg;
       if (!state.fits(exact, 0, data, 1))
         fail($sformatf("op %0d tag %h on queue %h returned %s; expected %s", entry.op, tag, qid, context_text(data), state.expected_text(exact)));
       state.word[99:68] = exact[99:68];
+    endfunction
+
+    // INIT or INVALIDATE answered OK. Every earlier completion must have its
+    // used write by then, and every run whose write-done came before the OK
+    // its decision, so that no used write, EVENT read or notification of
+    // them follows. Write-dones and EVENT responses still owed are then
+    // taken without a decision.
+    function void close_work(qcc_queue state, string name);
+      bit reads_open;
+      if (state.completions.size() != 0)
+        fail($sformatf("%s of queue %h answered OK while %0d of its completions had no used write", name, state.qid, state.completions.size()));
+      if (state.obligation)
+        fail($sformatf("%s of queue %h answered OK before the notification its driver asked for", name, state.qid));
+      reads_open = 0;
+      foreach (state.reads[k])
+        if (!state.reads[k].answered) begin
+          reads_open = 1;
+          state.silent_reads++;
+        end
+      if (!reads_open)
+        check_decisions(int'(state.qid), state);
+      foreach (state.written_runs[i])
+        state.written_runs[i].silent = 1;
+      state.runs.delete();
+      state.reads.delete();
+      state.notifications = 0;
+      state.closed_at = core_cycle;
     endfunction
 
     // DMA context port
@@ -643,6 +678,11 @@ package qcc_model_pkg;
       int sum;
       run_t run;
       state = get(qid);
+      if (state.completions.size() == 0 && state.closed_at >= 0) begin
+        fail($sformatf("used write for queue %h to slot %0d after its INIT or INVALIDATE was answered OK at cycle %0d, with no completion of the queue waiting",
+                       qid, slot, state.closed_at));
+        return 0;
+      end
       old_position = advance(state.used_base, state.written, state.ring());
       if (slot != old_position[14:0])
         fail($sformatf("used write for queue %h to slot %0d; the used index is %0d", qid, slot, old_position[14:0]));
@@ -677,6 +717,7 @@ package qcc_model_pkg;
       if (data != used_descriptor(state.completions[size - 1].buffer, state.completions[size - 1].length, old_position[15]))
         fail($sformatf("used descriptor for queue %h is %h; expected %h", qid, data,
                        used_descriptor(state.completions[size - 1].buffer, state.completions[size - 1].length, old_position[15])));
+      run.event_low = state.completions[0].event_low;
       for (int k = 0; k < size; k++)
         void'(state.completions.pop_front());
       state.written += sum;
@@ -688,7 +729,6 @@ package qcc_model_pkg;
       run.count = sum;
       run.done_cycle = 0;
       run.optional = 0;
-      run.event_low = state.completions[0].event_low;
       state.written_runs.push_back(run);
       return sum;
     endfunction
@@ -703,6 +743,8 @@ package qcc_model_pkg;
         return 0;
       end
       run = state.written_runs.pop_front();
+      if (run.silent)
+        return run.count;
       run.done_cycle = core_cycle;
       trace(qid, $sformatf("write-done of run %0d/%0d -> %0d/%0d, driver flags %0d offset %0d/%0d", run.old_position[14:0], run.old_position[15],
                            run.new_position[14:0], run.new_position[15], driver_word(qid)[17:16], driver_word(qid)[14:0], driver_word(qid)[15]));
@@ -757,7 +799,6 @@ package qcc_model_pkg;
     function void event_request(bit [11:0] qid, longint presented);
       qcc_queue state;
       event_read_t read;
-      bit allowed;
       // Runs taken while notification was enabled still read after it clears.
       state = get(qid);
       trace(qid, "EVENT read");
@@ -768,17 +809,21 @@ package qcc_model_pkg;
       read.verdict = 2;
       if (read.last_run < read.first_run) begin
         show_decisions(qid);
-        fail($sformatf("EVENT read for queue %h without a used write waiting for its decision", qid));
+        if (state.closed_at >= 0 && state.runs.size() == 0)
+          fail($sformatf("EVENT read for queue %h after its INIT or INVALIDATE was answered OK at cycle %0d, for no run written since",
+                         qid, state.closed_at));
+        else
+          fail($sformatf("EVENT read for queue %h without a used write waiting for its decision", qid));
         return;
       end
-      allowed = 0;
+
+      // A run notified on its cached fields may also read them afresh, so
+      // only a read that none of its runs can have been notified for stands
+      // for runs without a notification.
+      read.plain = 1;
       for (int i = read.first_run; i <= read.last_run; i++)
-        if (cached_may_notify(state, state.runs[i], 0))
-          allowed = 1;
-      if (!allowed) begin
-        show_decisions(qid);
-        fail($sformatf("EVENT read for queue %h although its cached event flags ask for a notification", qid));
-      end
+        if (cached_may_notify(state, state.runs[i], 1))
+          read.plain = 0;
       state.reads.push_back(read);
     endfunction
 
@@ -788,6 +833,10 @@ package qcc_model_pkg;
       int no;
       state = get(qid);
       trace(qid, $sformatf("EVENT response flags %0d offset %0d/%0d", value[17:16], value[14:0], value[15]));
+      if (state.silent_reads > 0) begin
+        state.silent_reads--;
+        return;
+      end
       state.events.push_back(value);
       foreach (state.reads[k])
         if (!state.reads[k].answered) begin
@@ -816,12 +865,16 @@ package qcc_model_pkg;
       state.obligation = 0;
       refused = 0;
       foreach (state.reads[k])
-        if (state.reads[k].verdict == 0 && state.reads[k].cycle <= presented - 2)
+        if (state.reads[k].plain && state.reads[k].verdict == 0 && state.reads[k].cycle <= presented - 2)
           refused++;
       state.notifications++;
       if (state.notifications + refused > runs_done_by(state, presented - 2)) begin
         show_decisions(qid);
-        fail($sformatf("notification for queue %h (valid from cycle %0d) has no write-done before it that asks for one", qid, presented));
+        if (state.closed_at >= 0 && runs_done_by(state, presented - 2) == 0)
+          fail($sformatf("notification for queue %h (valid from cycle %0d) after its INIT or INVALIDATE was answered OK at cycle %0d, for no run written since",
+                         qid, presented, state.closed_at));
+        else
+          fail($sformatf("notification for queue %h (valid from cycle %0d) has no write-done before it that asks for one", qid, presented));
       end
     endfunction
 
@@ -840,15 +893,16 @@ package qcc_model_pkg;
       foreach (state.reads[k]) begin
         if (!state.reads[k].answered)
           fail($sformatf("queue %h: an EVENT read was never answered", qid));
-        if (state.reads[k].verdict == 0)
+        if (state.reads[k].plain && state.reads[k].verdict == 0)
           no++;
-        if (state.reads[k].verdict == 1)
+        if (state.reads[k].plain && state.reads[k].verdict == 1)
           yes++;
       end
       // Merged runs share one read and one notification, but each read
       // covers a run of its own and every run that needs a decision ends in
       // a read or a notification. A read that found the driver asking ends
-      // in a notification.
+      // in a notification. Reads that can have followed a notification on
+      // the cached fields count in neither direction.
       if (state.notifications + no > all_runs || state.reads.size() > all_runs
           || (required > 0 && state.notifications + state.reads.size() == 0)
           || state.notifications < yes) begin

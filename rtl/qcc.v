@@ -158,7 +158,6 @@ module qcc (
 
     qcc_mbist u_mbist (
         .clk         (core_clk),
-        .rst         (core_reset),
         .bist_run    (bist_run),
         .bist_active (bist_active),
         .bist_claim  (bist_claim),
@@ -413,6 +412,8 @@ module qcc (
     wire [7:0]   cpl_res_tag;
     wire [127:0] cpl_res_ctx;
     wire [15:0]  cpl_res_old_used;
+    wire         writeback_busy;
+    wire         notify_busy;
 
     qcc_lookup u_lookup (
         .clk              (core_clk),
@@ -454,6 +455,8 @@ module qcc (
         .evict_push       (evict_push),
         .evict_qid        (evict_qid),
         .evict_data       (evict_data),
+        .evict_taken      (ev_evict),
+        .ctx_req_qid      (dma_ctx_req_qid),
         .tag_ce           (tag_ce),
         .tag_we           (tag_we),
         .tag_addr         (tag_addr),
@@ -480,6 +483,7 @@ module qcc (
         .pf_res_valid     (pf_res_valid),
         .pf_res_tag       (pf_res_tag),
         .pf_cancel_valid  (pf_cancel_valid),
+        .cpl_work_busy    (writeback_busy || notify_busy),
         .cpl_res_valid    (cpl_res_valid),
         .cpl_res_ready    (cpl_res_ready),
         .cpl_res_qid      (cpl_res_qid),
@@ -675,6 +679,8 @@ module qcc (
         .cpl_query_in_order (cpl_query_in_order),
         .pf_release_valid   (pf_release_valid),
         .pf_release_stream  (pf_release_stream),
+        .work_qid           (s2_qid),
+        .work_busy          (writeback_busy),
         .cpl_ce             (cpl_ce),
         .cpl_we             (cpl_we),
         .cpl_addr           (cpl_addr),
@@ -740,6 +746,8 @@ module qcc (
         .ntf_valid         (ntf_valid),
         .ntf_ready         (ntf_ready),
         .ntf_qid           (ntf_qid),
+        .work_qid          (s2_qid),
+        .work_busy         (notify_busy),
         .ev_ntf            (ev_ntf)
     );
 

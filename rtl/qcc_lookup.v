@@ -48,10 +48,12 @@ module qcc_lookup (
     output reg  [1:0]   s3_entry,
     output reg  [1:0]   s3_way,
 
-    // eviction (S4)
+    // eviction (S4) and its transfer on dma_ctx_req_
     output wire         evict_push,
     output wire [11:0]  evict_qid,
     output wire [127:0] evict_data,
+    input  wire         evict_taken,
+    input  wire [11:0]  ctx_req_qid,
 
     // tag macro
     output wire         tag_ce,
@@ -86,6 +88,9 @@ module qcc_lookup (
     output wire         pf_res_valid,
     output wire [7:0]   pf_res_tag,
     output wire         pf_cancel_valid,
+
+    // completion work of the queue in S2, registered in the units
+    input  wire         cpl_work_busy,
 
     // completion results
     output wire         cpl_res_valid,
@@ -303,7 +308,11 @@ module qcc_lookup (
     wire [3:0] victim_tag = tag_word[6*victim_way +: 4];
 
     // S2 decision
+    // One INVALIDATE response at a time waits for its EVICT, so a second
+    // INVALIDATE that writes back is sent back like one without eviction room.
     wire evict_for_invalidate = s2_invalidate && hit_dirty;
+    wire held_busy;
+    wire evict_blocked = !evict_room || held_busy;
 
     reg finish;
     reg sendback;
@@ -322,7 +331,7 @@ module qcc_lookup (
         end else if (s2_replay) begin
             // A replay whose entry was re-armed stays parked, in place
             if (entry_replay_match && hit) begin
-                finish = !(evict_for_invalidate && !evict_room);
+                finish = !(evict_for_invalidate && evict_blocked);
             end else if (entry_replay_match) begin
                 rearm = 1'b1;
             end
@@ -330,8 +339,8 @@ module qcc_lookup (
             park     = !park_full;
             sendback = park_full;
         end else if (hit) begin
-            finish   = !(evict_for_invalidate && !evict_room);
-            sendback = evict_for_invalidate && !evict_room;
+            finish   = !(evict_for_invalidate && evict_blocked);
+            sendback = evict_for_invalidate && evict_blocked;
         end else if (!free_entry || !(|eligible) || park_full || (victim_dirty && !evict_room)) begin
             sendback = 1'b1;
         end else begin
@@ -396,6 +405,43 @@ module qcc_lookup (
 
     assign fill_taken = s2_valid && s2_fill;
 
+    // The arbiter keeps a sent-back completion operation in its retry register,
+    // where the work query cannot see it, so its queue is kept here too.
+    reg        cpl_retry_valid;
+    reg [11:0] cpl_retry_qid;
+
+    wire s3_cpl_port = s3_valid && !s3_replay && (s3_source == SOURCE_CPL);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cpl_retry_valid <= 1'b0;
+        end else if (s3_cpl_port) begin
+            cpl_retry_valid <= s3_sendback;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (s3_cpl_port && s3_sendback) begin
+            cpl_retry_qid <= s3_qid;
+        end
+    end
+
+    // Miss entries holding a parked completion operation, kept until the entry
+    // is freed. A parked EVENT_STORE can sit behind an INIT or INVALIDATE of
+    // its queue and replay after it.
+    reg [3:0] entry_cpl;
+
+    wire [3:0] park_entry = s3_alloc ? lowest_one(~entry_active) : (4'd1 << s3_entry);
+    wire       s3_cpl_parks = s3_valid && (s3_park || s3_alloc) && (s3_source == SOURCE_CPL);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            entry_cpl <= 4'd0;
+        end else begin
+            entry_cpl <= (entry_cpl & entry_active) | ({4{s3_cpl_parks}} & park_entry);
+        end
+    end
+
     // S2 to S3
     reg [127:0] s3_ctx;
     reg         s3_use_result;
@@ -415,6 +461,8 @@ module qcc_lookup (
     reg         s3_way_write;
     reg         s3_evict;
     reg [11:0]  s3_evict_qid;
+    reg         s3_retry_busy;
+    reg         s3_parked_busy;
 
     wire s3_clock;
 
@@ -467,6 +515,8 @@ module qcc_lookup (
         s3_way_write    <= finish && (s2_fill || s2_modifies);
         s3_evict        <= (finish && evict_for_invalidate) || (alloc && victim_dirty);
         s3_evict_qid    <= hit ? s2_qid : {victim_tag, s2_qid[7:0]};
+        s3_retry_busy   <= cpl_retry_valid && (cpl_retry_qid == s2_qid);
+        s3_parked_busy  <= |(queue_match & entry_cpl);
     end
 
     // S3 forwarding select and update
@@ -492,9 +542,11 @@ module qcc_lookup (
     // INIT and INVALIDATE of a queue that prefetch still serves are answered
     // RETRY and end that service. INIT must not write its context, or a
     // later PF_SAVE would land on top of it. INVALIDATE goes ahead, since
-    // its repeat writes back whatever the PF_SAVE leaves.
+    // its repeat writes back whatever the PF_SAVE leaves. The same holds
+    // while completion work of the queue is still in the block.
     wire pf_blocked = s3_finish && (s3_init || s3_invalidate) && pf_query_served;
-    wire init_blocked = pf_blocked && s3_init;
+    wire work_blocked = s3_finish && (s3_init || s3_invalidate) && (cpl_work_busy || s3_retry_busy || s3_parked_busy);
+    wire init_blocked = (pf_blocked || work_blocked) && s3_init;
 
     // S3 to S4, the result register
     reg [7:0]  s4_tag;
@@ -536,7 +588,7 @@ module qcc_lookup (
         s4_tag          <= s3_tag;
         s4_arg          <= s3_arg;
         s4_old_used     <= old_used;
-        s4_status       <= s3_bad ? STATUS_BAD : (((s3_kick && !kick_granted) || pf_blocked) ? STATUS_RETRY : STATUS_OK);
+        s4_status       <= s3_bad ? STATUS_BAD : (((s3_kick && !kick_granted) || pf_blocked || work_blocked) ? STATUS_RETRY : STATUS_OK);
         s4_fe_response  <= s3_finish && s3_from_fe;
         s4_cpl_result   <= s3_finish && s3_cpl_advance;
         s4_pf_result    <= s3_finish && (s3_pf_save || s3_pf_bind);
@@ -583,8 +635,55 @@ module qcc_lookup (
     assign evict_qid  = s4_evict_qid;
     assign evict_data = result;
 
-    assign fe_rsp_push  = s4_valid && s4_fe_response;
-    assign fe_rsp_entry = {s4_qid, s4_tag, s4_status, result};
+    // An INVALIDATE that writes back is answered once its EVICT has been
+    // transferred on dma_ctx_req_, so that a core reset after the response
+    // cannot lose the context. The response waits in the held register and
+    // goes out in a cycle without a response from S4.
+    wire        hold_load = s4_valid && s4_fe_response && s4_evict;
+    reg         held_valid;
+    reg         held_sent;
+    reg [149:0] held_entry;
+    reg [11:0]  taken_qid;
+
+    wire held_clock;
+
+    qcc_clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (hold_load),
+        .test_enable (scan_en),
+        .gated_clk   (held_clock)
+    );
+
+    always @(posedge held_clock) begin
+        held_entry <= {s4_qid, s4_tag, s4_status, result};
+    end
+
+    always @(posedge clk) begin
+        taken_qid <= ctx_req_qid;
+    end
+
+    wire held_push = held_valid && held_sent && !(s4_valid && s4_fe_response);
+    wire held_out = evict_taken && (taken_qid == held_entry[149:138]);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            held_valid <= 1'b0;
+            held_sent  <= 1'b0;
+        end else if (hold_load) begin
+            held_valid <= 1'b1;
+            held_sent  <= 1'b0;
+        end else if (held_push) begin
+            held_valid <= 1'b0;
+            held_sent  <= 1'b0;
+        end else if (held_valid && held_out) begin
+            held_sent <= 1'b1;
+        end
+    end
+
+    assign held_busy = held_valid || hold_load;
+
+    assign fe_rsp_push  = (s4_valid && s4_fe_response && !s4_evict) || held_push;
+    assign fe_rsp_entry = held_push ? held_entry : {s4_qid, s4_tag, s4_status, result};
 
     assign kick_valid = s4_valid && s4_kick;
     assign kick_qid   = s4_qid;

@@ -5,7 +5,6 @@
 // bit per macro one cycle later. The 128-word completion macro sits out addresses 128 to 255.
 module qcc_mbist (
     input  wire         clk,
-    input  wire         rst,
     input  wire         bist_run,
     output reg          bist_active,
     output wire         bist_claim,
@@ -48,18 +47,14 @@ module qcc_mbist (
     wire next_down = (element == 3'd2) || (element == 3'd3);
 
     // next value of bist_active, which each memory wrapper registers for its own select
-    assign bist_claim = bist_run && !rst;
+    assign bist_claim = bist_run;
 
+    // The core reset does not reach the controller, so it neither restarts the march nor
+    // clears the result, and bist_active keeps the functional logic held through it. At
+    // power-up trst_n clears bist_run, which clears bist_active three core cycles later.
     (* keep *)
     always @(posedge clk) begin
-        if (rst) begin
-            bist_active <= 1'b0;
-            running     <= 1'b0;
-            background  <= 1'b0;
-            element     <= 3'd0;
-            address     <= 8'd0;
-            second      <= 1'b0;
-        end else if (!bist_run) begin
+        if (!bist_run) begin
             bist_active <= 1'b0;
             running     <= 1'b0;
         end else if (!bist_active) begin
@@ -101,25 +96,14 @@ module qcc_mbist (
     assign bist_wdata = {64{data_odd, data_even}};
 
     always @(posedge clk) begin
-        if (rst) begin
-            main_ce   <= 1'b0;
-            cpl_ce    <= 1'b0;
-            bist_we   <= 1'b0;
-            bist_addr <= 8'd0;
-            data_even <= 1'b0;
-            data_odd  <= 1'b0;
-            read_main <= 1'b0;
-            read_cpl  <= 1'b0;
-        end else begin
-            main_ce   <= running;
-            cpl_ce    <= running && !address[7];
-            bist_we   <= running && op_write;
-            bist_addr <= address;
-            data_even <= op_value ^ background;
-            data_odd  <= op_value;
-            read_main <= running && !op_write;
-            read_cpl  <= running && !op_write && !address[7];
-        end
+        main_ce   <= running;
+        cpl_ce    <= running && !address[7];
+        bist_we   <= running && op_write;
+        bist_addr <= address;
+        data_even <= op_value ^ background;
+        data_odd  <= op_value;
+        read_main <= running && !op_write;
+        read_cpl  <= running && !op_write && !address[7];
     end
 
     // Expected word in the cycle the read data is out of the macros
@@ -131,17 +115,10 @@ module qcc_mbist (
     wire [127:0] expected = {64{expect_odd, expect_even}};
 
     always @(posedge clk) begin
-        if (rst) begin
-            expect_even  <= 1'b0;
-            expect_odd   <= 1'b0;
-            compare_main <= 1'b0;
-            compare_cpl  <= 1'b0;
-        end else begin
-            expect_even  <= data_even;
-            expect_odd   <= data_odd;
-            compare_main <= read_main;
-            compare_cpl  <= read_cpl;
-        end
+        expect_even  <= data_even;
+        expect_odd   <= data_odd;
+        compare_main <= read_main;
+        compare_cpl  <= read_cpl;
     end
 
     // Partial compare, 16 bits a group. The groups are ORed in the next cycle to keep
@@ -194,18 +171,13 @@ module qcc_mbist (
     endgenerate
 
     always @(posedge clk) begin
-        if (rst) begin
-            check_main <= 1'b0;
-            check_cpl  <= 1'b0;
-        end else begin
-            check_main <= compare_main;
-            check_cpl  <= compare_cpl;
-        end
+        check_main <= compare_main;
+        check_cpl  <= compare_cpl;
     end
 
-    // Sticky fail. It changes only at the start of a test and during the march, and a core
-    // reset leaves it alone, because the TAP reads it unsynchronized behind a done that can
-    // stay high in the tck domain for two tck cycles after the core drops it.
+    // Sticky fail. It changes only at the start of a test and during the march, because the
+    // TAP reads it unsynchronized behind a done that can stay high in the tck domain for two
+    // tck cycles after bist_run drops it.
     wire [7:0] mismatch = {
         |cpl_mismatch,
         |desc1_mismatch,
@@ -220,7 +192,7 @@ module qcc_mbist (
     wire [7:0] check = {check_cpl, {7{check_main}}};
 
     always @(posedge clk) begin
-        if (bist_run && !bist_active && !rst) begin
+        if (bist_run && !bist_active) begin
             bist_fail <= 8'd0;
         end else begin
             bist_fail <= bist_fail | (mismatch & check);
@@ -231,7 +203,7 @@ module qcc_mbist (
     reg [2:0] finish;
 
     always @(posedge clk) begin
-        if (rst || !bist_run) begin
+        if (!bist_run) begin
             finish    <= 3'd0;
             bist_done <= 1'b0;
         end else begin

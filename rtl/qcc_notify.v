@@ -4,8 +4,9 @@
 // event entry of its queue, which reads the driver's event suppression
 // structure and decides for every run merged into it. A run that finds no entry
 // notifies at once, and an entry whose runs reach a ring's worth of descriptors
-// notifies without comparing. The value read is sent to the context as an
-// update that a later one may replace.
+// notifies without comparing. A run notified on the cached fields also takes a
+// free entry that reads the driver's flags again, and each value read goes back
+// into the context unless it is the ENABLE already cached there.
 module qcc_notify #(
     parameter PENDING_DEPTH = 8,
     parameter EVENT_ENTRIES = 4
@@ -42,10 +43,14 @@ module qcc_notify #(
     input  wire        ntf_ready,
     output wire [11:0] ntf_qid,
 
+    input  wire [11:0] work_qid,
+    output reg         work_busy,
+
     output reg         ev_ntf
 );
 
     localparam PENDING_COUNT_WIDTH = $clog2(PENDING_DEPTH + 1);
+    localparam PENDING_POINTER_WIDTH = (PENDING_DEPTH > 1) ? $clog2(PENDING_DEPTH) : 1;
     localparam INDEX_WIDTH = (EVENT_ENTRIES > 1) ? $clog2(EVENT_ENTRIES) : 1;
 
     localparam [2:0] ENTRY_FREE    = 3'd0;
@@ -73,6 +78,9 @@ module qcc_notify #(
     reg        entry_joined    [0:EVENT_ENTRIES-1];
     reg [15:0] entry_room      [0:EVENT_ENTRIES-1];
     reg        entry_wide      [0:EVENT_ENTRIES-1];
+    reg        entry_filled    [0:EVENT_ENTRIES-1];
+    reg        entry_sent_filled [0:EVENT_ENTRIES-1];
+    reg        entry_enabled   [0:EVENT_ENTRIES-1];
 
     // first entry in each state
     reg                   ready_found;
@@ -220,15 +228,15 @@ module qcc_notify #(
     // entries waiting for their write-done
     wire        pending_valid;
     wire        pending_pop;
-    wire [76:0] pending_head;
+    wire [77:0] pending_head;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    qcc_fifo #(.WIDTH(77), .DEPTH(PENDING_DEPTH), .COUNT_WIDTH(PENDING_COUNT_WIDTH)) u_pending (
+    qcc_fifo #(.WIDTH(78), .DEPTH(PENDING_DEPTH), .COUNT_WIDTH(PENDING_COUNT_WIDTH)) u_pending (
         .clk        (clk),
         .rst        (rst),
         .push_valid (pending_push),
         .push_ready (),
-        .push_data  ({third_new_distance, third_qid, third_notify, third_old, third_new, third_ring_size}),
+        .push_data  ({third_flags == 2'd0, third_new_distance, third_qid, third_notify, third_old, third_new, third_ring_size}),
         .pop_valid  (pending_valid),
         .pop_ready  (pending_pop),
         .pop_data   (pending_head),
@@ -246,12 +254,42 @@ module qcc_notify #(
         end
     end
 
+    wire        head_enabled = pending_head[77];
     wire [15:0] head_length = pending_head[76:61];
     wire [11:0] head_qid = pending_head[60:49];
     wire        head_notify = pending_head[48];
     wire [15:0] head_old = pending_head[47:32];
     wire [15:0] head_new = pending_head[31:16];
     wire [15:0] head_ring_size = pending_head[15:0];
+
+    // queue IDs of the pending entries, for the work query
+    reg [PENDING_DEPTH-1:0]         pending_live;
+    reg [11:0]                      pending_qid [0:PENDING_DEPTH-1];
+    reg [PENDING_POINTER_WIDTH-1:0] pending_write;
+    reg [PENDING_POINTER_WIDTH-1:0] pending_read;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pending_live  <= {PENDING_DEPTH{1'b0}};
+            pending_write <= {PENDING_POINTER_WIDTH{1'b0}};
+            pending_read  <= {PENDING_POINTER_WIDTH{1'b0}};
+        end else begin
+            if (pending_pop) begin
+                pending_live[pending_read] <= 1'b0;
+                pending_read <= pending_read + 1'b1;
+            end
+            if (pending_push) begin
+                pending_live[pending_write] <= 1'b1;
+                pending_write <= pending_write + 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pending_push) begin
+            pending_qid[pending_write] <= third_qid;
+        end
+    end
 
     // write-done pin register
     // The enable travels with each write-done, so a change only applies to
@@ -300,15 +338,22 @@ module qcc_notify #(
     end
 
     // finished entries notify and pass the fresh value on
+    // An entry finishes only while the store register is empty. Replacing a
+    // waiting store would leave a stale value in the context, and a stale
+    // ENABLE costs a notification before it is read again.
     wire ntf_in_ready;
     wire decided_notify = entry_notify[decided_index];
-    wire finish = decided_found && (!decided_notify || ntf_in_ready);
+    wire finish = decided_found && !store_valid && (!decided_notify || ntf_in_ready);
     wire finish_ntf = finish && decided_notify;
+    wire store_skip = entry_enabled[decided_index] && (entry_event[decided_index][17:16] == 2'd0);
+    wire store_load = finish && !store_skip;
 
     // pairing of write-dones with entries
     // A run that needs a read but finds every entry taken by other queues
     // notifies at once. Holding its write-done instead stalls every queue for
-    // a whole EVENT round trip.
+    // a whole EVENT round trip. A run notified on the cached fields takes a
+    // free entry too, with an empty span, so that the driver's flags are read
+    // again and a stale ENABLE does not last.
     wire pair = done_valid && !done_flush && !discard && pending_valid;
     wire pair_entry = head_match || free_found;
     wire pair_ntf = pair && done_enable && (head_notify || !pair_entry);
@@ -320,7 +365,7 @@ module qcc_notify #(
     assign done_pop = pair_done || (done_valid && (discard || done_flush));
 
     wire pair_merge = pair_done && pair_event && head_match;
-    wire pair_allocate = pair_done && pair_event && !head_match;
+    wire pair_allocate = pair_done && done_enable && !head_match && free_found;
 
     // event request and response registers
     wire                   request_want = wait_found;
@@ -361,7 +406,8 @@ module qcc_notify #(
     // A read covers the span up to entry_sent_new. A run merged once the read
     // may have gone out is past that span and sets entry_joined. Distances are
     // only exact below twice the ring size, so once the runs of an entry reach
-    // the ring size (entry_wide) its next decision notifies.
+    // the ring size (entry_wide) its next decision notifies. A span without a
+    // run (entry_sent_filled clear) never notifies.
     always @(posedge clk) begin
         for (int e = 0; e < EVENT_ENTRIES; e = e + 1) begin
             if (rst) begin
@@ -370,17 +416,20 @@ module qcc_notify #(
             end else if (pair_allocate && (free_index == e[INDEX_WIDTH-1:0])) begin
                 entry_state[e]     <= ENTRY_WAIT;
                 entry_qid[e]       <= head_qid;
-                entry_old[e]       <= head_old;
+                entry_old[e]       <= head_notify ? head_new : head_old;
                 entry_new[e]       <= head_new;
                 entry_ring_size[e] <= head_ring_size;
                 entry_joined[e]    <= 1'b0;
-                entry_room[e]      <= allocate_room;
-                entry_wide[e]      <= (allocate_room == 16'd0);
+                entry_filled[e]    <= !head_notify;
+                entry_enabled[e]   <= head_enabled;
+                entry_room[e]      <= head_notify ? head_ring_size : allocate_room;
+                entry_wide[e]      <= !head_notify && (allocate_room == 16'd0);
             end else begin
                 if (request_load && (wait_index == e[INDEX_WIDTH-1:0])) begin
-                    entry_state[e]    <= ENTRY_SENT;
-                    entry_sent_new[e] <= entry_new[e];
-                    entry_joined[e]   <= 1'b0;
+                    entry_state[e]       <= ENTRY_SENT;
+                    entry_sent_new[e]    <= entry_new[e];
+                    entry_sent_filled[e] <= entry_filled[e];
+                    entry_joined[e]      <= 1'b0;
                 end
                 if (response_valid && (entry_state[e] == ENTRY_SENT) && (entry_qid[e] == response_qid)) begin
                     entry_state[e] <= ENTRY_READY;
@@ -391,7 +440,7 @@ module qcc_notify #(
                 end
                 if (third_valid && third_fresh && (third_index == e[INDEX_WIDTH-1:0])) begin
                     entry_state[e]  <= ENTRY_DECIDED;
-                    entry_notify[e] <= third_notify || entry_wide[e];
+                    entry_notify[e] <= (third_notify || entry_wide[e]) && entry_sent_filled[e];
                 end
 
                 // merged runs
@@ -403,6 +452,8 @@ module qcc_notify #(
                     end
                     if ((entry_state[e] != ENTRY_WAIT) || (request_load && (wait_index == e[INDEX_WIDTH-1:0]))) begin
                         entry_joined[e] <= 1'b1;
+                    end else begin
+                        entry_filled[e] <= 1'b1;
                     end
                 end
 
@@ -410,12 +461,14 @@ module qcc_notify #(
                 // this very cycle included. Without one, runs past the covered
                 // span are read again.
                 if (finish && (decided_index == e[INDEX_WIDTH-1:0])) begin
-                    entry_old[e] <= entry_sent_new[e];
+                    entry_old[e]     <= entry_sent_new[e];
+                    entry_enabled[e] <= (entry_event[e][17:16] == 2'd0);
                     if (decided_notify) begin
                         entry_state[e] <= ENTRY_FREE;
                     end else if (entry_joined[e] || (pair_merge && (head_index == e[INDEX_WIDTH-1:0]))) begin
                         entry_state[e]  <= ENTRY_WAIT;
                         entry_joined[e] <= 1'b0;
+                        entry_filled[e] <= 1'b1;
                     end else begin
                         entry_state[e] <= ENTRY_FREE;
                     end
@@ -425,13 +478,12 @@ module qcc_notify #(
     end
 
     // event store towards the pipeline
-    // A store still waiting is replaced by the next one. The cached fields only
-    // choose between notifying at once and reading, so a dropped store costs
-    // at most a read or a notification that the driver no longer asks for.
+    // A value is not stored when it and the cached flags are both ENABLE,
+    // which keeps the reads after cached notifications from costing issue slots.
     always @(posedge clk) begin
         if (rst) begin
             store_valid <= 1'b0;
-        end else if (finish) begin
+        end else if (store_load) begin
             store_valid <= 1'b1;
         end else if (store_ready) begin
             store_valid <= 1'b0;
@@ -439,7 +491,7 @@ module qcc_notify #(
     end
 
     always @(posedge clk) begin
-        if (finish) begin
+        if (store_load) begin
             store_qid   <= entry_qid[decided_index];
             store_event <= entry_event[decided_index];
         end
@@ -461,6 +513,40 @@ module qcc_notify #(
 
     always @(posedge clk) begin
         ev_ntf <= !rst && ntf_valid && ntf_ready;
+    end
+
+    // second entry of the notification pin register, for the work query
+    reg [11:0] ntf_spare_qid;
+
+    always @(posedge clk) begin
+        if (ntf_in_ready) begin
+            ntf_spare_qid <= ntf_in_qid;
+        end
+    end
+
+    // completion work of the queue in S2
+    reg entry_match;
+    reg pending_match;
+
+    always @(*) begin
+        entry_match = 1'b0;
+        for (int e = 0; e < EVENT_ENTRIES; e = e + 1) begin
+            entry_match = entry_match || ((entry_state[e] != ENTRY_FREE) && (entry_qid[e] == work_qid));
+        end
+        pending_match = 1'b0;
+        for (int i = 0; i < PENDING_DEPTH; i = i + 1) begin
+            pending_match = pending_match || (pending_live[i] && (pending_qid[i] == work_qid));
+        end
+    end
+
+    always @(posedge clk) begin
+        work_busy <= entry_match
+                  || pending_match
+                  || (second_valid && (second_qid == work_qid))
+                  || (third_valid && (third_qid == work_qid))
+                  || (store_valid && (store_qid == work_qid))
+                  || (ntf_valid && (ntf_qid == work_qid))
+                  || (ntf_valid && !ntf_in_ready && (ntf_spare_qid == work_qid));
     end
 
 endmodule

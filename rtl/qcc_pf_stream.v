@@ -74,7 +74,10 @@ module qcc_pf_stream #(
     // slot still waiting on fe_desc_ready. in_flight covers that stretch.
     wire transferred = drained && (in_flight == {FLIGHT_WIDTH{1'b0}});
 
-    assign save_request = idle && transferred && (empty || !enable || leaving);
+    // The enable only stops new bursts. A stream stays bound while it is
+    // clear and goes on from its position once it is set, because the
+    // driver will not kick again for descriptors it has already posted.
+    assign save_request = idle && transferred && (empty || leaving);
     assign burst_request = idle && enable && !leaving && (wait_count == 2'd0) && !full && !(empty && drained);
 
     // A kick must win over the end of a burst or save in the same cycle,

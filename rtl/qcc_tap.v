@@ -1,7 +1,7 @@
 // IEEE 1149.1 TAP that starts the memory test and reads its result. It runs on tck alone,
-// reset by trst_n, and is kept off the scan chains. Instruction and BIST_CTRL updates take
-// effect on the rising edge that leaves the Update state. That is half a cycle after the
-// standard's falling edge, and nothing reads them in between.
+// reset by trst_n, and is kept off the scan chains. The controller and the shift stages
+// change on the rising edge of tck, while the instruction, BIST_CTRL and tdo change on the
+// falling edge, as the standard has it.
 module qcc_tap (
     input  wire       tck,
     input  wire       trst_n,
@@ -76,20 +76,21 @@ module qcc_tap (
 
     always @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
-            ir_shift    <= 4'b0001;
-            instruction <= IDCODE;
-        end else begin
-            if (state == CAPTURE_IR) begin
-                ir_shift <= 4'b0001;
-            end else if (state == SHIFT_IR) begin
-                ir_shift <= {tdi, ir_shift[3:1]};
-            end
+            ir_shift <= 4'b0001;
+        end else if (state == CAPTURE_IR) begin
+            ir_shift <= 4'b0001;
+        end else if (state == SHIFT_IR) begin
+            ir_shift <= {tdi, ir_shift[3:1]};
+        end
+    end
 
-            if (state == TEST_LOGIC_RESET) begin
-                instruction <= IDCODE;
-            end else if (state == UPDATE_IR) begin
-                instruction <= ir_shift;
-            end
+    always @(negedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            instruction <= IDCODE;
+        end else if (state == TEST_LOGIC_RESET) begin
+            instruction <= IDCODE;
+        end else if (state == UPDATE_IR) begin
+            instruction <= ir_shift;
         end
     end
 
@@ -154,7 +155,7 @@ module qcc_tap (
     end
 
     // BIST_CTRL, cleared in Test-Logic-Reset so that a TMS reset also ends the test
-    always @(posedge tck or negedge trst_n) begin
+    always @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             bist_run <= 1'b0;
         end else if (state == TEST_LOGIC_RESET) begin

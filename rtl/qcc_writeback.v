@@ -28,6 +28,9 @@ module qcc_writeback #(
     input  wire         pf_release_valid,
     input  wire [5:0]   pf_release_stream,
 
+    input  wire [11:0]  work_qid,
+    output reg          work_busy,
+
     output wire         cpl_ce,
     output wire         cpl_we,
     output wire [6:0]   cpl_addr,
@@ -179,24 +182,16 @@ module qcc_writeback #(
     wire                  drain_pending = |closed_runs;
     wire [PF_STREAMS-1:0] drain_vector = urgent_any ? run_urgent : closed_runs;
     wire [PF_STREAMS-1:0] drain_select = drain_vector & (~drain_vector + 1'b1);
-    reg                   drain_turn;
 
     wire emit_free;
 
-    // Released runs are written first, and the merge stage waits for them,
-    // because later completions of that queue arrive as runs of their own.
-    wire drain_now = drain_pending && emit_free && (urgent_any || !merge_valid || drain_turn);
-    wire merge_ready = merge_valid && !drain_now && !urgent_any && !pf_release_valid;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            drain_turn <= 1'b0;
-        end else if (drain_pending && merge_valid) begin
-            drain_turn <= !drain_turn;
-        end else begin
-            drain_turn <= 1'b0;
-        end
-    end
+    // Closed runs, released ones first, take the staging write ahead of the
+    // merge stage, because they hold older completions. A completion that
+    // only appends to a run or opens one goes on beside the drain. One that
+    // finds its own run closed by the timer writes that run itself, so the
+    // drain leaves the write to it unless a released run is waiting.
+    wire merge_ready = merge_valid && !pf_release_valid;
+    wire drain_now = drain_pending && emit_free && (urgent_any || !(merge_ready && slot_closed));
 
     // merge decision
     wire [8:0] run_sum = {1'b0, slot_count} + {1'b0, merge_count};
@@ -214,7 +209,7 @@ module qcc_writeback #(
     wire act_open = mergeable && !fits && !slot_open && !alone_close;
 
     wire act_emit = act_flush_first || act_replace || act_single || act_append_close;
-    wire merge_go = merge_ready && (emit_free || !act_emit);
+    wire merge_go = merge_ready && (!act_emit || (emit_free && !drain_now));
     wire merge_take = merge_go && !act_flush_first;
     assign pin_ready = !merge_valid || merge_take;
 
@@ -498,6 +493,49 @@ module qcc_writeback #(
     assign run_new_used = result_new_used;
     assign run_event = result_event;
     assign run_ring_size = result_ring_size;
+
+    // Staged runs are counted by qid[3:0] from their staging write until
+    // their CPL_ADVANCE result moves on, because the macro cannot be searched.
+    reg [7:0] staged_count [0:15];
+
+    always @(posedge clk) begin
+        for (int b = 0; b < 16; b = b + 1) begin
+            if (rst) begin
+                staged_count[b] <= 8'd0;
+            end else begin
+                staged_count[b] <= staged_count[b]
+                                 + {7'd0, do_write && (emit_record[3:0] == b[3:0])}
+                                 - {7'd0, result_move && (result_qid[3:0] == b[3:0])};
+            end
+        end
+    end
+
+    // completion work of the queue in S2
+    // A completion in the pin register's second entry is not visible, so
+    // while it is there every queue counts as busy.
+    reg slot_match;
+    reg staged_match;
+
+    always @(*) begin
+        slot_match = 1'b0;
+        for (int i = 0; i < PF_STREAMS; i = i + 1) begin
+            slot_match = slot_match || (run_open[i] && (run_record[63*i +: 12] == work_qid));
+        end
+        staged_match = 1'b0;
+        for (int b = 0; b < 16; b = b + 1) begin
+            staged_match = staged_match || ((work_qid[3:0] == b[3:0]) && (staged_count[b] != 8'd0));
+        end
+    end
+
+    always @(posedge clk) begin
+        work_busy <= (pin_valid && !fe_cpl_ready)
+                  || (pin_valid && (pin_data[11:0] == work_qid))
+                  || (merge_valid && (merge_qid == work_qid))
+                  || slot_match
+                  || (emit_valid && (emit_record[11:0] == work_qid))
+                  || staged_match
+                  || (cpl_op_valid && (cpl_op_qid == work_qid));
+    end
 
     // used-descriptor pin register
     wire        wb_out_valid;

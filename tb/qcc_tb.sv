@@ -286,7 +286,7 @@ module qcc_tb;
     #7.3;
     forever begin
       #10.0;
-      tck = !tck;
+      tck = !tck && !jtag.tck_stopped;
     end
   end
 
@@ -540,6 +540,7 @@ module qcc_tb;
   endtask
 
   `include "qcc_tb_tests.svh"
+  `include "qcc_tb_tests_control.svh"
 
   initial begin
     string test;
@@ -558,10 +559,17 @@ module qcc_tb;
       "hits": test_hits();
       "misses": test_misses();
       "ring": test_ring();
-      "prefetch": test_prefetch();
+      "prefetch": begin
+        test_prefetch();
+        prefetch_enable_resume();
+      end
       "notify": test_notify();
       "regs": test_regs();
-      "bist": test_bist();
+      "bist": begin
+        test_bist();
+        bist_update_edge();
+        bist_reset_after_done();
+      end
       "resets": test_resets();
       "backpressure": test_backpressure();
       "workload": test_workload();

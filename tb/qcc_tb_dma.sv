@@ -149,7 +149,6 @@ module qcc_tb_dma (
     event_reads_open = 0;
     done_since = -1;
     done_low = 0;
-    completion_last.delete();
   endfunction
 
   function automatic bit idle();
@@ -397,7 +396,6 @@ module qcc_tb_dma (
           CTX_EVENT: begin
             model.event_data(context_offered.qid, dma_ctx_rsp_data[17:0]);
             event_reads_open--;
-            completion_last[int'(context_offered.qid)] = core_cycle;
           end
           CTX_FLUSH: context_flush_open = 0;
           default: ;
@@ -454,7 +452,6 @@ module qcc_tb_dma (
           write_flush_open = 0;
       end else if (done.epoch == epoch) begin
         count = model.write_done(done.qid);
-        completion_last[int'(done.qid)] = core_cycle;
         if (rings.exists(int'(done.qid)))
           rings[int'(done.qid)].reclaimed += count;
       end

@@ -44,10 +44,9 @@ module qcc_tb_fe (
   bit [7:0] next_tag = 0;
   int in_flight = 0;
 
-  // An INIT or INVALIDATE waits in settling until its queue has no
-  // completion work left in the block, with later requests of that queue
-  // behind it. The queue's completions are held back from its send to its
-  // answer.
+  // An INIT or INVALIDATE waits in settling while a completion of its queue
+  // is offered on fe_cpl_, with later requests of that queue behind it. The
+  // queue's completions are held back from its send to its answer.
   item_t settling[$];
   int closing_sent[int];
   int closing_taken[int];
@@ -147,7 +146,7 @@ module qcc_tb_fe (
   endfunction
 
   function automatic bit queue_busy(bit [11:0] qid);
-    return completion_settling(int'(qid)) || (fe_cpl_valid && fe_cpl_data[11:0] == qid);
+    return fe_cpl_valid && fe_cpl_data[11:0] == qid;
   endfunction
 
   function automatic bit waits_behind(bit [11:0] qid);
@@ -292,8 +291,8 @@ module qcc_tb_fe (
     end else if (fe_req_valid && fe_req_ready) begin
       tag = fe_req_data[23:16];
       if (closes(fe_req_data[3:0])) begin
-        if (completion_open(int'(fe_req_data[15:4])) || (fe_cpl_valid && fe_cpl_data[11:0] == fe_req_data[15:4]))
-          fail($sformatf("op %0d on queue %h sent while a completion of the queue is outstanding", fe_req_data[3:0], fe_req_data[15:4]));
+        if (fe_cpl_valid && fe_cpl_data[11:0] == fe_req_data[15:4])
+          fail($sformatf("op %0d on queue %h sent while a completion of the queue is offered", fe_req_data[3:0], fe_req_data[15:4]));
         count_up(closing_taken, fe_req_data[15:4]);
       end
       model.request(fe_req_data[15:4], fe_req_data[3:0], tag, fe_req_data[63:24]);
@@ -302,6 +301,19 @@ module qcc_tb_fe (
       void'(pending.pop_front());
       in_flight++;
       fe_req_sent <= 1;
+    end
+
+    // Notifications go first, so that one transferred on the edge of an INIT
+    // or INVALIDATE answer counts before it.
+    check_held("ntf", ntf_valid, ntf_ready, ntf_waiting, 256'(ntf_qid), ntf_held);
+    if (ntf_valid && notify_since < 0)
+      notify_since = core_cycle;
+    ntf_waiting = ntf_valid && !ntf_ready;
+    ntf_held = 256'(ntf_qid);
+    if (ntf_valid && ntf_ready) begin
+      model.notification(ntf_qid, notify_since);
+      count_notifications++;
+      notify_since = -1;
     end
 
     // responses
@@ -403,18 +415,6 @@ module qcc_tb_fe (
       if (cpl_offered < completions.size())
         completions.delete(cpl_offered);
       fe_cpl_sent <= 1;
-    end
-
-    // notifications
-    check_held("ntf", ntf_valid, ntf_ready, ntf_waiting, 256'(ntf_qid), ntf_held);
-    if (ntf_valid && notify_since < 0)
-      notify_since = core_cycle;
-    ntf_waiting = ntf_valid && !ntf_ready;
-    ntf_held = 256'(ntf_qid);
-    if (ntf_valid && ntf_ready) begin
-      model.notification(ntf_qid, notify_since);
-      count_notifications++;
-      notify_since = -1;
     end
 
     if (settling.size() > 0)

@@ -68,6 +68,36 @@ module qcc_tb_jtag (
     step(0, 0, ignored);
   endtask
 
+  // TCK stays low while this is set
+  bit tck_stopped = 0;
+
+  // A DR scan that stops TCK low after its falling edge in Update-DR, with
+  // TMS already 0 for the step to Run-Test/Idle. stopped is the core cycle
+  // of that falling edge. Call restart_tck to go on.
+  task automatic shift_dr_stop(input bit [63:0] data, input int length, output bit [63:0] captured, output longint stopped);
+    bit ignored;
+    captured = '0;
+    step(1, 0, ignored);
+    step(0, 0, ignored);
+    step(0, 0, ignored);
+    captured_at = core_cycle;
+    for (int i = 0; i < length; i++)
+      step(i == length - 1, data[i], captured[i], 1);
+    step(1, 0, ignored);
+    @(negedge tck);
+    tms <= 0;
+    tdi <= 0;
+    tck_stopped = 1;
+    stopped = core_cycle;
+  endtask
+
+  task automatic restart_tck();
+    tck_stopped = 0;
+    @(posedge tck);
+    if (tdo !== 1'b0)
+      fail("tdo is not 0 outside Shift-DR and Shift-IR");
+  endtask
+
   // through Exit1, Pause and Exit2 after bit pause_at, then on to the end
   task automatic shift_paused(input bit instruction, input bit [63:0] data, input int length, input int pause_at,
                               output bit [63:0] captured);

@@ -259,30 +259,6 @@ package qcc_tb_pkg;
       desc_ahead[qid]--;
   endfunction
 
-  // Completion work of a queue that the block has not finished. After a
-  // write-done or an EVENT response the block may still send an EVENT
-  // request or an EVENT_STORE that no port shows, so the queue stays busy
-  // for COMPLETION_SETTLE cycles after the last of them.
-  localparam int COMPLETION_SETTLE = 64;
-  longint completion_last[int];
-
-  function automatic bit completion_open(int qid);
-    qcc_queue state;
-    if (!model.queues.exists(qid))
-      return 0;
-    state = model.queues[qid];
-    if (state.completions.size() != 0 || state.written_runs.size() != 0)
-      return 1;
-    foreach (state.reads[k])
-      if (!state.reads[k].answered)
-        return 1;
-    return 0;
-  endfunction
-
-  function automatic bit completion_settling(int qid);
-    return completion_open(qid) || (completion_last.exists(qid) && core_cycle - completion_last[qid] < COMPLETION_SETTLE);
-  endfunction
-
   // handshake habits, in percent of cycles
   int fe_req_valid_percent = 100;
   int fe_rsp_ready_percent = 100;
