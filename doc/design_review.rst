@@ -456,10 +456,14 @@ row gives the failing case briefly.
        do not notify, so a driver that switches to DISABLE or DESC is
        never read and every run is notified.
      - high
-     - Open. A cached ENABLE is refreshed only when a FILL brings the
-       host copy. Re-reading after every notified run would make V5's
-       case the normal one and needs its own budget.
-     - open
+     - Fixed. A run notified on its cached flags also takes a free
+       entry to read the driver's structure again, so at most one more
+       run is notified on the old value. A value read is stored unless
+       it and the cached flags are both ENABLE, which keeps the reads
+       free of operation slots, and a decision waits for the store
+       register, so no store is dropped.
+     - ``+test=notify``, DISABLE and DESC drivers after four ENABLE
+       runs, at most one of 16 runs notified (16 of 16 before)
    * - V7
      - A merged span of 2N descriptors or more (N the ring size) wraps
        the DESC distance, so a notification the driver waits for is
@@ -475,10 +479,14 @@ row gives the failing case briefly.
        an INIT or INVALIDATE answered OK, and the front end cannot see
        when a completion stops being outstanding.
      - medium
-     - Open. The front end must still send INIT and INVALIDATE only for
-       a queue with no completion outstanding, which it cannot see at
-       the ports.
-     - open
+     - Fixed. INIT and INVALIDATE are answered RETRY while the queue
+       has completion work anywhere in the write-back or notification
+       units, and an INVALIDATE that writes back is answered only after
+       its EVICT has been transferred.
+     - ``+test=ring`` (INIT with used writes held, INVALIDATE with
+       write-dones held) and ``+test=misses`` (EVICT before the
+       answer); the model checks in every run that nothing of earlier
+       completions follows an OK
    * - V9
      - With every stream holding descriptors, the round pick reads one
        bank sixteen times in a row, so the three-entry write buffer
@@ -498,10 +506,12 @@ row gives the failing case briefly.
        queues that still have descriptors, and their drivers do not kick
        again.
      - medium
-     - Open. Unchanged from the initial design. The interface states
-       that streams are released once drained while the enable is
+     - Fixed. The enable gates only the start of bursts, so streams
+       stay bound and waiting queues keep their places while it is
        clear.
-     - open
+     - ``+test=prefetch``, three queues of 120 descriptors across a
+       clear and set of the enable, every descriptor delivered (16, 16
+       and 8 before)
    * - V11
      - Clearing the notification enable drops an entry whose merged runs
        were already taken, which contradicts the rule that a new control

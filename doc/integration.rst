@@ -142,11 +142,13 @@ Front end
   the queue is being released for an INIT or INVALIDATE. Beyond 23
   queues that never run dry, a KICK stays refused for as long as that
   traffic lasts.
-* INIT and INVALIDATE of a queue that prefetch still serves are answered
-  RETRY until the queue's stream has saved its position. The front end
-  repeats them, and after the OK repeats every KICK of that queue that
-  was refused in between. Both must be sent only when the queue has no
-  completion outstanding.
+* INIT and INVALIDATE of a queue are answered RETRY while prefetch still
+  serves the queue and while its earlier completions are still in the
+  block (Interface, Closing a queue). The front end repeats them, and
+  after the OK repeats every KICK of that queue that was refused in
+  between. After the OK, nothing of the queue's earlier completions
+  appears at the ports, so the chip can then reset the core or run the
+  memory test without losing them.
 
 Pins
 ----
@@ -334,5 +336,11 @@ this document is run 16's.
 ``signoff/pending`` also lists the bench's known weaknesses, each with
 what it leaves unchecked.
 
-The design review lists the open functional rows (C9 and the V rows V4,
-V6, V8 and V10), each of which is stated in the Interface document.
+The design review lists the open functional rows (C9 and V4), each of
+which is stated in the Interface document.
+
+The RTL after release 1.3 has not been laid out, so the figures of this
+document are those of the RTL before its last fixes (Interface, Closing
+a queue, Notification, Prefetch and Memory test). The Murphi models do
+not cover the new notification rules (the refresh read and the store
+wait).

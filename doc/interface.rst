@@ -47,9 +47,11 @@ Clocks and resets
 
 ``core_rst_n`` and ``reg_rst_n`` are synchronized inside the block. Each
 takes effect within three cycles of its clock after assertion and is
-released three cycles after deassertion. The resets are
-independent and may be asserted in any order and at any time. The TAP
-uses ``trst_n`` asynchronously, as IEEE 1149.1 intends.
+released three cycles after deassertion. Each is synchronized for
+assertion as well as release, so it must be held low for at least three
+cycles of its own clock. The resets are independent and may be asserted
+in any order and at any time. The TAP uses ``trst_n`` asynchronously, as
+IEEE 1149.1 intends.
 
 Queue context
 -------------
@@ -180,11 +182,12 @@ returned unchanged in the response. Opcodes:
      - None. Answered with status BAD_OP and the unchanged context
 
 Argument bits that a code does not use are ignored. INIT and INVALIDATE
-are answered RETRY while prefetch still serves the queue (see Prefetch).
-They do not close a run, so the front end issues them only for a queue
-that has no completion outstanding. Every request gets exactly one
-response. On a miss the block first reads the context from the host, for
-every opcode including INIT.
+are answered RETRY while prefetch still serves the queue (see Prefetch)
+and while earlier completions of the queue are still being written back
+(see Closing a queue). KICK, SET_CHAIN and completions are
+sent only for a queue whose context has ``enabled`` 1. Every request gets
+exactly one response. On a miss the block first reads the context from
+the host, for every opcode including INIT.
 
 Front-end responses
 -------------------
@@ -216,7 +219,7 @@ Front-end responses
      - 2
      - out
      - 0 OK, 1 RETRY (a KICK, INIT or INVALIDATE that must be repeated,
-       see Prefetch), 2 BAD_OP
+       see Prefetch and Closing a queue), 2 BAD_OP
    * - ``fe_rsp_data``
      - 128
      - out
@@ -288,8 +291,8 @@ no gap, from the queue's ``avail_idx`` as its stream was bound.
 Descriptors of different queues interleave in any order. With
 ``fe_desc_ready`` held high and descriptors available in host memory, the
 port delivers one descriptor every cycle over all bound streams together.
-One queue alone gets at most its stream's 32 slots per DMA read round
-trip.
+One queue alone gets at most one burst per DMA read round trip, because
+its stream has one read outstanding at a time.
 
 Streams take turns at the port in rounds. A round gives every stream that
 holds a descriptor one delivery, and within a round the stream whose slot
@@ -412,13 +415,15 @@ DMA context port
        otherwise
 
 FILL reads the host copy of a context, EVICT writes it, EVENT reads the
-driver's event-suppression structure of a queue, and FLUSH is a marker.
-A FLUSH carries a token in ``dma_ctx_req_qid``, which the DMA engine
+driver's event-suppression structure of a queue, and FLUSH is a marker. A
+FLUSH carries a token in ``dma_ctx_req_qid``, which the DMA engine
 returns in ``dma_ctx_rsp_qid``. The token comes from a counter of FLUSH
 requests. A core reset alone does not clear this counter, which is
 cleared only while both the core and the register resets are asserted.
-The block takes as its own only the FLUSH response whose token matches
-the last one sent, and discards a FLUSH response with any other token.
+The first FLUSH after a reset of both carries token 1, and each later one
+the next value modulo 4,096. The block takes as its own only the FLUSH
+response whose token matches the last one sent, and discards a FLUSH
+response with any other token.
 
 Each request gets exactly one response. Responses may come in any order,
 except that the response to FLUSH comes after the responses to every
@@ -580,14 +585,17 @@ SLVERR (2) on both channels. Every other access answers OKAY (0).
      - RW
      - 0x00800040
      - ``[7:0]`` run descriptor limit (0 is taken as 1), ``[23:16]`` run
-       timer in core cycles, counted from the run's first completion (0
-       closes every run at once)
+       timer in core cycles (0 closes every run at once), counted from
+       when the merge logic takes the run's first completion, which can be
+       well after its transfer on ``fe_cpl_`` while used-descriptor writes
+       are backed up. Merge decisions use the MERGE value in effect then
    * - 0x00C
      - PREFETCH
      - RW
      - 0x00400008
      - ``[4:0]`` burst length, 1 to 16 (0 and values over 16 are taken as
-       16), ``[23:16]`` poll interval in core cycles
+       16), ``[23:16]`` poll interval in core cycles, minus one (the
+       reset value 64 gives 65 cycles)
    * - 0x010
      - STATUS
      - RO
@@ -652,11 +660,14 @@ SLVERR (2) on both channels. Every other access answers OKAY (0).
      - KICK requests answered RETRY
 
 Bits that a register does not define read as zero. The counters are 32
-bits, wrap at their top, and count in the core domain. A core reset and
-a memory test clear them. A counter shows an event two core cycles after
-it, and a clear wins over an event in the same cycle. COUNTER_CLEAR ignores the byte
-strobes. A control write reaches the core one core cycle after the write
-response, and applies to decisions made from then on.
+bits, wrap at their top, and count in the core domain. A core reset and a
+memory test clear them. A counter shows an event two core cycles after
+it, and a clear wins over an event in the same cycle. COUNTER_CLEAR
+ignores the byte strobes. A control write reaches the core three core
+cycles after the later of its address and data transfers, or later while
+two earlier write responses wait, and no later than one core cycle after
+its write response. Decisions from the next core cycle on use the new
+value.
 
 Test ports
 ----------
@@ -757,7 +768,14 @@ them is free, and each sees the other's effect once it has happened:
 * No PF_SAVE of a queue finishes after an INIT or INVALIDATE of that queue
   that was answered OK, until a later KICK binds a stream again.
 * A new control value applies to decisions made after it reaches the
-  core, never to a run, burst or poll that has already started.
+  core, never to a burst or poll that has already started. A burst
+  starts when its stream is picked, which can be well before its request
+  appears on ``dma_pf_req_`` while that port is held. Only the burst
+  length can still change a started burst, whose count is set two cycles
+  after the pick, or later while that port is held.
+* A new merge enable or run descriptor limit applies from the next
+  completion on and can close an open run. A started run keeps its
+  timer.
 
 An operation that finds its resources busy (all four miss entries taken,
 all four ways of its set waiting for fills, or a full result queue) is
@@ -767,24 +785,31 @@ it, so nothing overtakes it.
 Misses
 ------
 
-A miss allocates one of four miss entries, sends a FILL, and evicts the
-least recently used way that is not waiting for a fill. A dirty victim is
-sent as an EVICT, and a clean victim is dropped. Operations on a queue
-whose fill is outstanding are parked and replayed in order after the fill
-is installed. A context becomes dirty when an operation changes it, and
-stays dirty until it is evicted.
+A miss allocates one of four miss entries, sends a FILL, and evicts an
+invalid way first, otherwise the least recently used way that is not
+waiting for a fill. A dirty victim is sent as an EVICT, and a clean
+victim is dropped. Operations on a queue whose fill is outstanding are
+parked and replayed in order after the fill is installed. A context
+becomes dirty when an INIT, SET_CHAIN, PF_SAVE, CPL_ADVANCE (a closed
+run) or EVENT_STORE (a value from an EVENT read) writes it, whether or
+not the value changes, and stays dirty until it is evicted. An INIT
+answered RETRY makes it dirty too.
 
 Prefetch
 --------
 
-The block has 16 prefetch streams (``PF_STREAMS``), each holding up to
-32 descriptors, and a wait list of queues. A queue is served while a
-stream is bound to it or while it is on the wait list, and at most 23
-queues are served at once. A stream is bound with the ``ring_size``,
-``avail_idx``, ``avail_wrap`` and ``in_order`` of the queue's context.
-After a KICK these are the values that the KICK found. For a queue that
-comes from the wait list, they are the values found by a context read of
-its own (PF_BIND), which is issued when a stream is free for it.
+The block has 16 prefetch streams (``PF_STREAMS``), each holding up to 32
+descriptors, and a wait list of queues. A stream frees a slot when a
+descriptor is picked for delivery, and up to four picked descriptors wait
+for their transfer on ``fe_desc_``, so a stream can have up to 36
+descriptors requested and not yet delivered while ``fe_desc_ready`` is
+low. A queue is served while a stream is bound to it or while it is on
+the wait list, and at most 23 queues are served at once. A stream is
+bound with the ``ring_size``, ``avail_idx``, ``avail_wrap`` and
+``in_order`` of the queue's context. After a KICK these are the values
+that the KICK found. For a queue that comes from the wait list, they are
+the values found by a context read of its own (PF_BIND), which is issued
+when a stream is free for it.
 
 A KICK is answered as follows.
 
@@ -829,11 +854,13 @@ on when a repeat is accepted.
 
 A bound stream reads descriptors from its position in bursts of the
 PREFETCH burst length, without passing the ring's end and without
-exceeding its free slots. A descriptor is available when its AVAIL flag equals the
-stream's wrap counter and its USED flag does not. The first descriptor
-that is not available ends the burst, and the stream polls again after the
-poll interval. The stream advances its position by the descriptors that
-it accepts.
+exceeding its free slots. A descriptor is available when its AVAIL flag
+equals the stream's wrap counter and its USED flag does not. The first
+descriptor that is not available ends the burst, and the stream polls
+again between one and two poll intervals later. A poll starts with its
+burst, and a stream waiting to poll uses the interval in effect while it
+waits. The stream advances its position by the descriptors that it
+accepts.
 
 A stream is released normally after a poll finds nothing available and
 every descriptor it holds has been transferred on ``fe_desc_``. It first
@@ -873,13 +900,13 @@ KICK, and again within B cycles of each of its deliveries. For example,
 with 20 queues and L = 100, B is 4,440 cycles.
 
 INIT and INVALIDATE of a served queue are answered RETRY and end its
-service. An INIT answered RETRY has no effect. An INVALIDATE answered
-RETRY still writes the context back when dirty and drops it, and its
-repeat writes back whatever the PF_SAVE leaves. A stream bound to the
-queue is released as by force, except that its queue does not join the
-wait list, and a wait-list entry of the queue is removed at once. A
-PF_BIND already sent for a removed entry binds no stream, unless a later
-KICK has put the queue back on the list.
+service. An INIT answered RETRY changes no field of the context. An
+INVALIDATE answered RETRY still writes the context back when dirty and
+drops it, and its repeat writes back whatever the PF_SAVE leaves. A
+stream bound to the queue is released as by force, except that its queue
+does not join the wait list, and a wait-list entry of the queue is
+removed at once. A PF_BIND already sent for a removed entry binds no
+stream, unless a later KICK has put the queue back on the list.
 
 The front end repeats the request, and it is answered OK once the queue
 is no longer served, which for a bound stream is after its PF_SAVE has
@@ -897,9 +924,12 @@ entry, but before the repeat of the INIT or INVALIDATE, is still
 accepted. It serves the queue again from its current context, and the
 repeat is then refused again.
 
-With the prefetch enable cleared, no burst starts and bound streams are
-released once drained. A KICK then binds a stream that is released again
-at once.
+With the prefetch enable cleared, no burst starts. Bound streams stay
+bound with their positions and deliver the descriptors they hold, and
+waiting queues keep their places. KICKs are answered as with the enable
+set. Once the enable is set again, every served queue goes on from its
+position without a new KICK. A stream whose last poll found nothing is
+released as usual, whatever the enable.
 
 Write-back
 ----------
@@ -908,9 +938,11 @@ While merging is enabled, completions with ``full`` set on a queue that
 is bound to a stream and has ``in_order`` set are merged into one open
 run for that stream. A run closes when it reaches the run descriptor
 limit, when its timer runs out, when its stream is released, or with a
-completion that has ``full`` clear, which ends the run. Every other completion is
-a run of its own. A run's completions must therefore be in order, which
-the front end ensures on in-order queues.
+completion that has ``full`` clear, which ends the run. Every other
+completion is a run of its own. A completion that would take the open run
+past the limit closes that run and opens the next, and a completion of
+the limit or more is a run of its own. A run's completions must therefore
+be in order, which the front end ensures on in-order queues.
 
 Each closed run advances the queue's ``used_idx`` and ``used_wrap`` by the
 sum of its completions' descriptor counts, and writes one used descriptor
@@ -986,15 +1018,21 @@ notification, whatever the value read, and the entry is freed.
 A run whose cached fields ask for a notification is notified on its own
 write-done, even when its queue holds an entry, and the entry goes on.
 
-The value read is also written into the context's event fields. This
-update is dropped when the value of a later decision replaces it before it
-reaches the context, so a READ can return event fields older than the
-last EVENT response. The cached fields only choose between notifying at
-once and reading, and every value that does not ask for a notification
-leads to a read. A stale cached value can therefore cost an extra EVENT
-read, or a notification that the driver no longer asks for (as a cached
-ENABLE does after the driver has changed its flags), but never a lost
-notification.
+The value read is also written into the context's event fields with an
+EVENT_STORE, unless both it and the cached fields are ENABLE. A decision
+waits until the previous store has been issued, so no store is dropped.
+A READ can still return event fields older than the last EVENT response
+while its store is on the way.
+
+A run notified on its cached fields also takes a free entry, when its
+queue holds none, to read the driver's structure again. That entry covers
+no run and never notifies. So once the driver asks for no notification
+(DISABLE, or DESC at a position no run reaches), at most one further run
+of the queue is notified on the cached value while entries are free.
+Runs whose write-dones come while that read is out, or whose CPL_ADVANCE
+was issued before the new value was stored, are notified on the old value
+too, so the bound of one holds for runs more than an EVENT round trip
+apart. A stale cached value never loses a notification.
 
 Write-done timing
 ~~~~~~~~~~~~~~~~~
@@ -1010,6 +1048,30 @@ once a second write-done waits behind it. With ``ntf_ready`` held high,
 ``dma_wb_done_ready`` is never low for more than 8 consecutive cycles.
 While ``ntf_ready`` is low, a run that is notified at once holds the
 write-done path until the notification output has room again.
+
+Closing a queue
+---------------
+
+An INIT or INVALIDATE is answered RETRY while a completion of the queue
+that was transferred on ``fe_cpl_`` before the request is still in the
+block. A completion leaves the block once the write-done of its used
+write has been transferred and the EVENT read, EVENT_STORE and
+notification that its run leads to have finished. Once either request
+is answered OK, no used write, CPL_ADVANCE, EVENT request, EVENT_STORE or
+notification of those completions follows. RETRY can also come, more
+conservatively, while ``fe_cpl_ready`` is low, while a run of another
+queue with the same ``qid[3:0]`` is between its staging write and its
+CPL_ADVANCE, and while a completion operation of the queue waits for the
+queue's fill. A run notified on its cached fields keeps its queue busy
+for about one EVENT round trip (see Notification). The front end repeats
+the request, which is answered OK once none of these holds.
+
+An INVALIDATE that writes the context back, whether answered OK or RETRY,
+is answered only after its EVICT has been transferred on ``dma_ctx_req_``,
+so a core reset or memory test after the response cannot lose the
+context. Such an INVALIDATE is answered about four cycles later than a
+hit, and only one of them waits for its EVICT at a time. The six-cycle
+hit limit does not apply to it.
 
 Resets
 ------
@@ -1042,6 +1104,9 @@ to their reset values, holds the AXI4-Lite readies and valids low, and
 leaves the core running. The core sees the reset values within four core
 cycles.
 
+A core reset while BIST_CTRL is set has no effect on the memory test
+(see Memory test).
+
 A TAP reset (``trst_n``) alone resets the TAP to Test-Logic-Reset with
 IDCODE selected and clears BIST_CTRL, which ends a running memory test.
 
@@ -1053,4 +1118,15 @@ eight macros at once, in under 50,000 core cycles. While it runs, the
 functional logic is held as in a core reset, STATUS bit 1 is high, and
 BIST_STATUS shows done 0. The result stays in BIST_STATUS until BIST_CTRL
 is cleared. Clearing BIST_CTRL releases the functional logic, which
-behaves as after a core reset (flushes and tag clear included).
+behaves as after a core reset (flushes and tag clear included), or stays
+held while ``core_rst_n`` is still low.
+
+BIST_CTRL and the instruction register take new values on the falling
+edge of ``tck`` in Update-DR and Update-IR, so a test starts and ends with
+TCK stopped low after that edge. The functional logic is held about four
+core cycles after the falling edge that sets BIST_CTRL.
+
+A core reset has no effect on the test. During a test the march goes on
+and its result is valid. After it, done, pass and the fail bits stay in
+BIST_STATUS, and the functional logic stays held, until BIST_CTRL is
+cleared.

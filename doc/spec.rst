@@ -255,12 +255,12 @@ Misses
 
 A miss in S2 allocates one of four miss entries. The entry records the
 queue and the victim's set and way, which are then fill-pending. The
-victim is the least recently used way of the set that is not
-fill-pending. A dirty victim's context (from the S1 read, or from the
-result register in the stale-victim case) goes to the eviction buffer and
-is sent as an EVICT. A clean victim is dropped. The fill request waits
-until the DMA engine has answered any earlier EVICT of the same queue, so
-a fill never returns data older than the eviction.
+victim is an invalid way of the set first, otherwise the least recently
+used way that is not fill-pending. A dirty victim's context (from the S1
+read, or from the result register in the stale-victim case) goes to the
+eviction buffer and is sent as an EVICT. A clean victim is dropped. The
+fill request waits until the DMA engine has answered any earlier EVICT of
+the same queue, so a fill never returns data older than the eviction.
 
 Operations on a queue that has a miss entry are parked behind it in arrival
 order, including operations that arrive while the entry is replaying.
@@ -275,9 +275,11 @@ operation never overtakes a parked one of its own source. An operation
 that finds the park buffer full is sent back like one that finds every
 entry busy.
 
-A context becomes dirty when an operation changes it and stays dirty
-until it is evicted. INVALIDATE sends a dirty context through the
-eviction buffer and clears the way's valid bit.
+A context becomes dirty when an INIT, SET_CHAIN, PF_SAVE, CPL_ADVANCE or
+EVENT_STORE writes it, whether or not the value changes, and stays dirty
+until it is evicted. An INIT answered RETRY sets the dirty bit although
+its way write is blocked. INVALIDATE sends a dirty context
+through the eviction buffer and clears the way's valid bit.
 
 Protocol model
 ~~~~~~~~~~~~~~
@@ -297,15 +299,16 @@ Prefetch
 A prefetch stream is bound to a queue by a KICK. The KICK's own result
 carries the context, so the stream takes the ring size, the available
 position and the in-order bit from it without a second operation. The
-stream then asks the DMA engine for descriptors in bursts of the
-PREFETCH burst length, cut short at the ring's end and at its free slots.
-A returned descriptor is available when its AVAIL flag equals the
-stream's wrap counter and its USED flag does not. The first one that is
-not available ends the burst, and the stream polls again after the poll
-interval. A stream is released after a poll finds nothing available and
-every descriptor it holds has been transferred on ``fe_desc_``. It first saves its position
-with a PF_SAVE operation. A KICK on a bound queue makes its stream poll at
-once.
+stream then asks the DMA engine for descriptors in bursts of the PREFETCH
+burst length, cut short at the ring's end and at its free slots. A
+returned descriptor is available when its AVAIL flag equals the stream's
+wrap counter and its USED flag does not. The first one that is not
+available ends the burst, and the stream polls again between one and two
+poll intervals later, because the streams share one poll tick and a
+stream waits for two. A stream is released after a poll finds nothing
+available and every descriptor it holds has been transferred on
+``fe_desc_``. It first saves its position with a PF_SAVE operation. A
+KICK on a bound queue makes its stream poll at once.
 
 Sixteen queues whose drivers keep refilling would never see an empty poll,
 so we cannot wait for a stream to drain before serving a 17th queue.
@@ -338,11 +341,23 @@ of the same operation too, since issue is at most every second cycle and
 the S3 registers still hold that queue during its S4 cycle.
 
 INIT and INVALIDATE of a served queue are answered RETRY and end the
-queue's service. A bound stream leaves as in a forced release but does not
-rejoin the list, and a list entry is removed. The core blocks the INIT's
-way write, so the refused INIT changes nothing. The front end repeats the
-request, and the repeat is answered OK once the PF_SAVE has finished, so
-no PF_SAVE can land on top of an INIT or after an INVALIDATE.
+queue's service. A bound stream leaves as in a forced release but does
+not rejoin the list, and a list entry is removed. The core blocks the
+INIT's way write, so the refused INIT changes no field of the context.
+The front end repeats the request, and the repeat is answered OK once the
+PF_SAVE has finished, so no PF_SAVE can land on top of an INIT or after
+an INVALIDATE.
+
+Completion work is handled the same way. In S2 the write-back and
+notification units compare the queue against every place where its work
+waits (the pin registers, the merge stage, the open runs, the staging
+write, the operation register, the pending write-dones, the event
+entries and the store register) and register the result for S3. INIT and
+INVALIDATE are answered RETRY while it is set. The staging macro cannot
+be searched, so staged runs are counted per ``qid[3:0]`` until their
+CPL_ADVANCE result has moved on. An INVALIDATE that writes back holds its
+response in a register until its EVICT has been transferred, so an OK
+means that the context has left the block.
 
 A KICK that finds its stream leaving for an INIT or INVALIDATE is answered
 RETRY and does nothing. If it set the stream to rejoin the list like a KICK
@@ -479,11 +494,13 @@ The staging macro needs only ``M >= 2``, because each run costs it one
 write and one read.
 
 One case needs more. When a queue's cached flags suppress notification,
-every run is followed by an EVENT read. The EVENT_STORE operation is
-issued only when the fresh value differs from the cached one, so a driver
-that keeps notifications off costs no extra operation. Completions on queues without in-order use, or without
-``full``, are not merged, and such queues are limited to 0.375 runs a
-cycle in total.
+every run is followed by an EVENT read. Each decision on a value read
+issues one EVENT_STORE unless the value and the cached flags are both
+ENABLE, but the runs of
+a queue merge into one read per EVENT round trip, so such a driver costs
+at most one extra operation per round trip. Completions on queues without
+in-order use, or without ``full``, are not merged, and such queues are
+limited to 0.375 runs a cycle in total.
 
 The run timer must let a run collect those completions. With ``N``
 queues completing in turn, a queue sees a completion every ``N`` cycles,
@@ -557,17 +574,22 @@ are decided. Entries go on to their responses and notifications after the
 enable clears. Dropping them would lose a notification that a response
 asks for, for runs whose write-dones were already taken.
 
-The decision does not wait for its EVENT_STORE. The value goes to a
-one-entry register in front of the write-back unit's operation source,
-and a store that is still waiting there is replaced by the next one. We
-can drop it because the cached flags only choose between notifying at
-once and reading, and a cached value that asks for no notification
-always leads to a read. A stale value therefore costs an extra read, or
-a notification that the driver no longer asks for (which a cached ENABLE
-already gives), and never loses one. Before this, a decision waiting for
-its store could sit behind a CPL_ADVANCE, and only the write-back unit's
-credits (one per result-queue entry) kept that CPL_ADVANCE from waiting
-for the write-dones that the decision was holding up.
+A cached ENABLE would otherwise never be read again, because only the
+cached flags that ask for no notification lead to a read. So a run
+notified on its cached flags also takes a free entry when its queue holds
+none, and that entry reads the driver's structure once more and covers no
+run. Once the driver asks for no notification, at most one more run is
+notified on the old value while entries are free. A value that is ENABLE,
+like the cached flags it would replace, is not stored, so these reads
+cost no operation slots.
+
+The value goes to a one-entry register in front of the write-back unit's
+operation source. An entry decides only while that register is empty, so
+no store is dropped, and a dropped store cannot leave a stale ENABLE in
+the context. The wait cannot close a loop, because write-dones never wait
+for an entry (a run that finds none is notified at once) and the
+write-back unit's credits (one per result-queue entry) keep a
+CPL_ADVANCE from waiting for write-dones.
 
 Memories
 --------
@@ -729,8 +751,10 @@ limit of 50,000 core cycles. The TAP (instruction register, BYPASS,
 IDCODE, BIST_CTRL and BIST_STATUS) starts the test and reads done, pass
 and fail per macro. BIST_CTRL crosses into ``core_clk`` through a
 synchronizer. The results are held stable once done is set, and done
-reaches the TAP through its own synchronizer. While the test runs, the
-functional logic is held as in a core reset. The cycle count on the routed
+reaches the TAP through its own synchronizer. While BIST_CTRL is set, the
+functional logic is held as in a core reset. The march controller has no
+core reset, so a core reset neither restarts the test nor clears its
+result. The cycle count on the routed
 netlist will be recorded in runs/.
 
 Floorplan

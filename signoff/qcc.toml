@@ -103,13 +103,13 @@ reason = "test_mode selects the test modes in the constraints only; the logic ne
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.first_stage"]
-reason = "the core reset is released through a two-flop synchronizer on core_clk"
+reason = "core_rst_n is asserted and released through two plain flops on core_clk, so it must be held low for at least three core_clk cycles"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reg_reset.first_stage"]
-reason = "the register reset is released through a two-flop synchronizer; reg_clk is divided from core_clk with aligned edges, so the chain runs on core_clk"
+reason = "reg_rst_n is asserted and released through two plain flops on reg_clk, so it must be held low for at least three reg_clk cycles"
 
 [[crossing]]
 scheme = "synchroniser"

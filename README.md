@@ -34,13 +34,27 @@ ends records). The margins of run 16 are small (setup +3.3 ps, hold
 +2.2 ps), and global route does not repeat exactly across machines, so
 a build on another machine can give other figures from the same commit.
 
+The RTL after release 1.3 (`beaad9b`) differs from run 16's. It fixes
+seven faults seen at the ports: completions refused by the write-back
+drain, an INVALIDATE answered before its EVICT left, INIT and
+INVALIDATE answered OK with completion work still inside (review row
+V8), a cached ENABLE never read again (V6), the prefetch enable dropping
+the queues it served (V10), a core reset restarting a finished memory
+test, and the TAP updating on the rising edge of `tck`. The workload
+run now offers a completion for every descriptor. The bench, coverage
+and mutant checks pass on it (`make test`), with `desc_cycles` 1.0 and
+`op_cycles` 2.0, but it has not been laid out. Run 16 and release 1.3
+carry the RTL of `5c8511e`, and the next `make signoff` builds the new
+RTL, whose timing, power and IR drop are not yet known.
+
 `signoff/pending` lists no timing item. It lists the bench's known
-weaknesses and the design review's open functional rows (C9, V4, V6, V8
-and V10), each of which is stated in the Interface document.
+weaknesses and the design review's open functional rows (C9 and V4),
+each of which is stated in the Interface document.
 
 The block is one flat level, so flat timing is the sign-off timing
-itself. The RTL was frozen at `00d5b6a`, and the closure changes after
-it are recorded in runs/ (closure record) and the design review.
+itself. The RTL was frozen at `00d5b6a`. The closure changes after it
+are recorded in runs/ (closure record) and the design review, and the
+fixes after release 1.3 in their commits.
 
 Every figure in the table comes from run 16 (flow of `08bd0ee`, RTL of `5c8511e`).
 
