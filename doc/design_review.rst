@@ -274,7 +274,8 @@ rows that are open are listed in signoff/pending.
        0.52 descriptors a cycle at 60 cycles of latency.
      - low
      - The interface now states that the rate of one a cycle is for the
-       bound streams together.
+       bound streams together, and that one queue alone gets at most one
+       burst per DMA read round trip.
      - ``+test=workload``
    * - C5
      - Sixteen queues whose drivers keep refilling never see an empty
@@ -364,7 +365,7 @@ rows that are open are listed in signoff/pending.
      - Fixed. INIT and INVALIDATE of a served queue are answered RETRY
        and end its service, and the repeat is answered OK once the
        stream's PF_SAVE has finished, so no PF_SAVE lands after it. A
-       refused INIT has no effect.
+       refused INIT changes no field of the context.
      - ``+test=misses`` with a READ after INIT and the host copy after
        INVALIDATE (fails on ``00d5b6a``)
    * - C13

@@ -178,8 +178,8 @@ Prefetch and write-back
 Registers
 ---------
 
-The miss unit also takes ``reg_rst``, the synchronized register reset,
-which is synchronous to ``core_clk``. Its FLUSH token counter is cleared
+The miss unit also takes ``reg_rst``, the register reset synchronized on
+``reg_clk``, whose edges are aligned with those of ``core_clk``. Its FLUSH token counter is cleared
 only while both resets are asserted.
 
 The register unit keeps the counters in the core domain and the rest in
