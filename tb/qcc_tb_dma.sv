@@ -93,6 +93,9 @@ module qcc_tb_dma (
   int event_reads_open = 0;
   int event_reads_most = 0;
 
+  // EVENT responses of these queues wait
+  bit event_held[int];
+
   // wait of each write-done from dma_wb_done_valid to its transfer
   longint done_since = -1;
   int done_wait_longest[int];
@@ -254,7 +257,8 @@ module qcc_tb_dma (
           choices.push_back(i);
         break;
       end
-      if (context_waiting[i].due <= core_cycle && !ctx_hold)
+      if (context_waiting[i].due <= core_cycle && !ctx_hold
+          && !(context_waiting[i].op == CTX_EVENT && event_held.exists(int'(context_waiting[i].qid))))
         choices.push_back(i);
       if (!ctx_reorder)
         break;

@@ -964,6 +964,7 @@
     reg_write(REG_MERGE, MERGE_RESET);
     op(OP_READ, 'h106, '0);
     test_closing_work();
+    test_closing_beside_runs();
   endtask
 
   // INIT and INVALIDATE of a queue whose completion work is still inside the
@@ -1038,6 +1039,69 @@
     if (count_fills != fills)
       fail("queue 1C1 was filled after its INVALIDATE was answered OK, with no request of the queue since");
     model.check_host(12'h1C1);
+  endtask
+
+  // cycles with fe_cpl_ready low
+  longint cpl_ready_low = 0;
+
+  always @(posedge core_clk)
+    if (!fe_cpl_ready)
+      cpl_ready_low++;
+
+  // Eight queues without in_order close a run with each completion while
+  // INIT and INVALIDATE go to eight idle queues that nothing serves. The busy
+  // queues take qid[3:0] 0 to 7 and the idle ones 8 to 15, so no staged run
+  // shares a low nibble with a request. A request that saw fe_cpl_ready high
+  // from its send to its answer must then be answered OK at the first try.
+  task automatic test_closing_beside_runs();
+    int busy[$];
+    int idle[$];
+    bit [3:0] code;
+    bit [127:0] data;
+    bit [1:0] status;
+    longint low_before;
+    longint runs_before;
+    int counted;
+    int skipped;
+
+    for (int i = 0; i < 8; i++) begin
+      busy.push_back('h1D0 + i);
+      init_queue(busy[$], 64, 0);
+      rings[busy[$]].auto_post = 1;
+      rings[busy[$]].post_percent = 4;
+      rings[busy[$]].complete_delay = 2;
+      idle.push_back('h1E8 + i);
+      init_queue(idle[$], 64, 0);
+      rings[idle[$]].kick_on_refusal = 0;
+    end
+    fe.auto_enable = 1;
+    cycles(300);
+
+    // INIT and INVALIDATE in turn
+    counted = 0;
+    skipped = 0;
+    runs_before = count_used_writes;
+    for (int round = 0; round < 6; round++)
+      foreach (idle[i]) begin
+        code = (round % 2 == 0) ? OP_INIT : OP_INVALIDATE;
+        low_before = cpl_ready_low;
+        do_op(code, idle[i], {23'd0, 1'b0, 16'd64}, data, status);
+        if (cpl_ready_low != low_before) begin
+          skipped++;
+        end else begin
+          counted++;
+          if (status != ST_OK)
+            fail($sformatf("op %0d on idle queue %h answered %0d with fe_cpl_ready high throughout, while only other queues closed runs",
+                           code, 12'(idle[i]), status));
+        end
+      end
+    $display("closing beside runs: %0d requests judged, %0d with fe_cpl_ready low, %0d runs written meanwhile",
+             counted, skipped, count_used_writes - runs_before);
+    if (counted < 24)
+      fail($sformatf("only %0d of 48 closing requests saw fe_cpl_ready high throughout", counted));
+
+    drain();
+    fe.auto_enable = 0;
   endtask
 
   // prefetch streams
@@ -1697,6 +1761,7 @@
     wb_done_latency_max = 20;
     reg_write(REG_MERGE, MERGE_RESET);
     test_enable_refresh();
+    test_closing_event_read();
   endtask
 
   // Two queues set up by INIT, so with ENABLE cached, close single runs
@@ -1743,6 +1808,85 @@
         return;
       end
     end
+  endtask
+
+  // The last work of four released queues is an EVENT read each, whose
+  // responses the DMA engine holds back, so every event entry is taken. INIT
+  // and INVALIDATE of those queues are refused while a response is held. The
+  // drivers ask for a notification before the responses go out one queue at
+  // a time, so each OK must follow its queue's notification, and no
+  // EVENT_STORE or notification of the queue may follow it.
+  task automatic test_closing_event_read();
+    bit [127:0] data;
+    bit [1:0] status;
+    bit [39:0] argument;
+    bit [3:0] code[4];
+    int queues[4];
+    int reads;
+    int notes;
+    int refusals;
+    int fills;
+    longint limit;
+
+    argument = {23'd0, 1'b0, 16'd32};
+    foreach (queues[i]) begin
+      queues[i] = 'h4C0 + i;
+      code[i] = (i % 2 == 0) ? OP_INIT : OP_INVALIDATE;
+      preload_queue(queues[i], 32, 16'h8000, 0, event_word(EV_DISABLE, 1, 0));
+      rings[queues[i]].auto_complete = 0;
+      rings[queues[i]].kick_on_refusal = 0;
+      post(queues[i], 1);
+      kick(queues[i]);
+    end
+    foreach (queues[i])
+      wait_delivered(queues[i], 1);
+    wait_quiet(300);
+
+    // one run each, decided by reads that stay out
+    reads = count_event_reads;
+    notes = count_notifications;
+    foreach (queues[i]) begin
+      dma.event_held[queues[i]] = 1;
+      complete_chains(queues[i], 1, '1);
+    end
+    limit = core_cycle + 2000;
+    while (count_event_reads - reads < 4) begin
+      @(posedge core_clk);
+      if (core_cycle > limit)
+        fail($sformatf("%0d of 4 EVENT reads after one run on each of queues 4C0 to 4C3", count_event_reads - reads));
+    end
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      cycles(100);
+      foreach (queues[i]) begin
+        do_op(code[i], queues[i], argument, data, status);
+        if (status != ST_RETRY)
+          fail($sformatf("op %0d on queue %h answered %0d while the EVENT response of its run was held back",
+                         code[i], 12'(queues[i]), status));
+      end
+    end
+
+    // one response at a time, each asking for a notification
+    foreach (queues[i]) begin
+      model.set_driver_event(queues[i], event_word(EV_ENABLE, 1, 0));
+      dma.event_held.delete(queues[i]);
+      op_repeated(code[i], queues[i], argument, refusals);
+      if (count_notifications - notes != i + 1)
+        fail($sformatf("queue %h: op %0d answered OK before its notification", 12'(queues[i]), code[i]));
+      if (code[i] == OP_INIT)
+        rings[queues[i]] = new(12'(queues[i]), 32, 16'h8000);
+    end
+
+    // A late EVENT_STORE fills a queue again after INVALIDATE and changes the
+    // event fields after INIT.
+    fills = count_fills;
+    cycles(200);
+    if (count_fills != fills)
+      fail("a queue was filled after its INIT or INVALIDATE was answered OK, with no request of it since");
+    foreach (queues[i])
+      op(OP_READ, queues[i], '0);
+    wait_quiet(200);
+    if (count_notifications - notes != 4)
+      fail($sformatf("%0d notifications for four runs on queues 4C0 to 4C3", count_notifications - notes));
   endtask
 
   // registers
