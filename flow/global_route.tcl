@@ -67,7 +67,32 @@ repair_round $congestion_report
 # against 320 ps. The hold cells are kept as they are, so that a slow net behind one is
 # buffered rather than the cell swapped for a fast buffer: without that, run 11's first
 # attempt came out of this step with -28 ps of hold.
+# A net with a hold cell among its loads cannot be buffered while that cell is kept
+# (RSZ-3006 stopped run 17 here). So the first pass runs with the hold cells free, every
+# hold cell that it resized goes back to its own cell, and a second pass with the hold
+# cells kept buffers the nets that they drive.
 global_route -start_incremental
+set hold_masters [dict create]
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        dict set hold_masters [$inst getName] [[$inst getMaster] getName]
+    }
+}
+repair_design -slew_margin 30 -cap_margin 10
+
+set restored 0
+set removed 0
+dict for {name master} $hold_masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        incr removed
+    } elseif {[[$inst getMaster] getName] ne $master} {
+        replace_cell [get_cells $name] $master
+        incr restored
+    }
+}
+puts "qcc last slew repair: [dict size $hold_masters] hold cells, $restored restored to their own cells, $removed removed"
+
 set hold_cells [get_cells -quiet hold*]
 set_dont_touch $hold_cells
 repair_design -slew_margin 30 -cap_margin 10

@@ -201,6 +201,17 @@ stages 8, and detailed routing 14 from run 7 on.
      - 0 router; 0 in GDS beyond stock
      - 9,444 after routing
      - 60,861 placed, 65,612 after global route
+   * - 17
+     - ``beaad9b``, flow of ``08bd0ee``, empty checkout of ``fb1713b``
+     - global route: stopped by RSZ-3006 in the last slew repair; with
+       that repair changed, global route of the same tree database
+     - +43.0 at placement, +1.0 after global route
+     - 0 after global route
+     - +1.0 after global route (6 ps port margin included)
+     - 0
+     - not routed
+     - not routed
+     - 61,260 after synthesis, 70,416 after global route
 
 Records:
 
@@ -228,3 +239,5 @@ Records:
   one machine, and the hold miss at scan_in[15].
 * ``12_clean_pass.rst``: run 16, the first ``make signoff`` from an empty
   checkout that ends SIGNOFF PASS, and release 1.3.
+* ``13_new_rtl.rst``: run 17, the first layout of the RTL after release
+  1.3, to global route, and the hold cells in the last slew repair.
