@@ -339,8 +339,8 @@ what it leaves unchecked.
 The design review lists the open functional rows (C9 and V4), each of
 which is stated in the Interface document.
 
-The RTL after release 1.3 has not been laid out, so the figures of this
-document are those of the RTL before its last fixes (Interface, Closing
+The RTL after release 1.3 has been laid out only to global route, so
+the figures of this document are those of the RTL before its last fixes (Interface, Closing
 a queue, Notification, Prefetch and Memory test). The Murphi models do
 not cover the new notification rules (the refresh read and the store
 wait).

@@ -43,9 +43,12 @@ the queues it served (V10), a core reset restarting a finished memory
 test, and the TAP updating on the rising edge of `tck`. The workload
 run now offers a completion for every descriptor. The bench, coverage
 and mutant checks pass on it (`make test`), with `desc_cycles` 1.0 and
-`op_cycles` 2.0, but it has not been laid out. Run 16 and release 1.3
-carry the RTL of `5c8511e`, and the next `make signoff` builds the new
-RTL, whose timing, power and IR drop are not yet known.
+`op_cycles` 2.0. Run 17, its first layout, stopped in the global route
+stage on hold cells that the last slew repair kept. With that repair
+changed, the stage ends at +1.0 ps setup and +1.0 ps hold, and run 17
+was not taken further (runs/, new RTL record). Run 16 and release 1.3
+carry the RTL of `5c8511e`. The next `make signoff` builds the new RTL,
+whose sign-off timing, power and IR drop are not yet known.
 
 `signoff/pending` lists no timing item. It lists the bench's known
 weaknesses and the design review's open functional rows (C9 and V4),
