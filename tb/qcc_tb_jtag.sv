@@ -53,8 +53,8 @@ module qcc_tb_jtag (
   // core cycle of the last Capture-DR
   longint captured_at = 0;
 
-  // updated is the core cycle at which Update-DR was entered
-  task automatic shift_dr(input bit [63:0] data, input int length, output bit [63:0] captured, output longint updated);
+  // from Run-Test/Idle through Capture-DR and Shift-DR into Update-DR
+  task automatic scan_dr(input bit [63:0] data, input int length, output bit [63:0] captured);
     bit ignored;
     captured = '0;
     step(1, 0, ignored);
@@ -64,6 +64,12 @@ module qcc_tb_jtag (
     for (int i = 0; i < length; i++)
       step(i == length - 1, data[i], captured[i], 1);
     step(1, 0, ignored);
+  endtask
+
+  // updated is the core cycle at which Update-DR was entered
+  task automatic shift_dr(input bit [63:0] data, input int length, output bit [63:0] captured, output longint updated);
+    bit ignored;
+    scan_dr(data, length, captured);
     updated = core_cycle;
     step(0, 0, ignored);
   endtask
@@ -75,15 +81,7 @@ module qcc_tb_jtag (
   // TMS already 0 for the step to Run-Test/Idle. stopped is the core cycle
   // of that falling edge. Call restart_tck to go on.
   task automatic shift_dr_stop(input bit [63:0] data, input int length, output bit [63:0] captured, output longint stopped);
-    bit ignored;
-    captured = '0;
-    step(1, 0, ignored);
-    step(0, 0, ignored);
-    step(0, 0, ignored);
-    captured_at = core_cycle;
-    for (int i = 0; i < length; i++)
-      step(i == length - 1, data[i], captured[i], 1);
-    step(1, 0, ignored);
+    scan_dr(data, length, captured);
     @(negedge tck);
     tms <= 0;
     tdi <= 0;
