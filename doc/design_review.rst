@@ -321,8 +321,10 @@ rows that are open are listed in signoff/pending.
      - Not reachable as built, because the write-back unit loads a
        CPL_ADVANCE only with a free credit, and there are as many credits
        as result-queue entries. The notification model deadlocks once a
-       credit is added. The decision no longer waits for its store, which
-       goes to a one-entry register that the next store replaces.
+       credit is added. Decisions wait for the store register again
+       since the fix of V6. That wait cannot deadlock, because a
+       write-done never waits for an entry (C7), and the notification
+       model passes with the spare credit.
      - Notification model, with and without a spare credit. The bench
        step that evicts the queue's context under slow EVENT reads did
        not reach the state
@@ -464,7 +466,9 @@ row gives the failing case briefly.
        free of operation slots, and a decision waits for the store
        register, so no store is dropped.
      - ``+test=notify``, DISABLE and DESC drivers after four ENABLE
-       runs, at most one of 16 runs notified (16 of 16 before)
+       runs, at most one of 16 runs notified (16 of 16 before), and the
+       notification model, whose counterexamples 10 and 11 show a stale
+       ENABLE kept without the refresh read or with a replaced store
    * - V7
      - A merged span of 2N descriptors or more (N the ring size) wraps
        the DESC distance, so a notification the driver waits for is

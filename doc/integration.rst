@@ -341,6 +341,4 @@ which is stated in the Interface document.
 
 The RTL after release 1.3 has been laid out only to global route, so
 the figures of this document are those of the RTL before its last fixes (Interface, Closing
-a queue, Notification, Prefetch and Memory test). The Murphi models do
-not cover the new notification rules (the refresh read and the store
-wait).
+a queue, Notification, Prefetch and Memory test).

@@ -284,14 +284,17 @@ through the eviction buffer and clears the way's valid bit.
 Protocol model
 ~~~~~~~~~~~~~~
 
-The FILL and EVICT exchange with the DMA engine, and the pipeline with
-its forwarding, victim choice, parking and replay, are model-checked in
-Murphi before ``qcc_lookup`` and ``qcc_miss`` are written. The models run
-at the smallest size where requests collide and check ownership, data,
-order and deadlock. Their findings,
-the choices they forced, what they leave out and their run times will be
-added to this section, and each counterexample becomes a bench test. They
-have not been run yet.
+Three Murphi models are checked with rumur (``make model``). The first is
+the FILL and EVICT exchange with the DMA engine. The second is the
+pipeline with its forwarding, victim choice, parking and replay. The third
+is the notification path from the write-back unit's operation source to
+the event entries and back through EVENT_STORE, with the store wait and
+the refresh read. Each runs at the smallest size where requests collide,
+and checks ownership, data, order, deadlock and, in the third, that a
+stale cached ENABLE is read again. The Protocol models document gives
+their findings, the rules they forced, what they leave out, their run
+times and the counterexamples, each with the bench test that stands
+for it.
 
 Prefetch
 --------

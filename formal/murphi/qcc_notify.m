@@ -1,4 +1,5 @@
--- qcc notification path: completion source, result queue, write-done pairing and event entries
+-- qcc notification path: completion source, result queue, write-done pairing and event entries,
+-- with the driver's event suppression flags and the cached copy that EVENT_STORE keeps
 
 const
   QUEUES: 2;
@@ -12,10 +13,23 @@ const
 
   -- false: one run per decision, a decision waits for its store, and a run
   -- that finds no entry holds its write-done (the design before merged
-  -- decisions). true: merged decisions, droppable store, and a run that finds
-  -- no entry notifies at once
+  -- decisions). true: merged decisions, and a run that finds no entry
+  -- notifies at once
 
   MERGED_DECISIONS: true;
+
+  -- merged decisions only. true: a decision waits until the store register
+  -- is empty. false: its store replaces a waiting one (the design before
+  -- the refresh read)
+
+  STORE_WAITS: true;
+
+  -- merged decisions only. true: a run notified on its cached flags takes a
+  -- free entry when its queue holds none, and that entry reads the driver's
+  -- flags again for no run. false: only runs whose cached flags ask for no
+  -- notification lead to a read
+
+  REFRESH_READ: true;
 
 type
   Queue: 0..QUEUES-1;
@@ -31,6 +45,11 @@ type
     member: RunSet;
     covered: RunSet;
     notify: boolean;
+    -- the value read and the cached flags are both ENABLE: no store
+    enabled: boolean;
+    -- the read went out while the driver asked for no notification, and
+    -- the driver has not asked for one since
+    readsNo: boolean;
     -- earlier design only: the one run that waits for a read of its own
     again: boolean;
     againRun: Run;
@@ -54,6 +73,13 @@ var
   -- cached event flags, true when they ask for a notification
   cached: array [Queue] of boolean;
 
+  -- queue 0's driver flags, true when they ask for a notification, and
+  -- whether a run of queue 0 was notified on a cached ENABLE after the
+  -- driver asked for none, while the queue held no entry and an entry was
+  -- free. The other queues' reads return any value.
+  driverNotify: boolean;
+  staleSeen: boolean;
+
   storeValid: boolean;
   storeQueue: Queue;
   storeNotify: boolean;
@@ -69,6 +95,8 @@ begin
   undefine entry[e];
   entry[e].state := FREE;
   entry[e].again := false;
+  entry[e].enabled := false;
+  entry[e].readsNo := false;
   for r: Run do
     entry[e].member[r] := false;
     entry[e].covered[r] := false;
@@ -147,6 +175,29 @@ begin
   StartRound();
   for q: Queue do
     cached[q] := false;
+  end;
+  driverNotify := false;
+  staleSeen := false;
+end;
+
+-- queue 0's driver changes its event suppression flags at any time
+rule "driver asks for no notification"
+  driverNotify
+==>
+begin
+  driverNotify := false;
+end;
+
+rule "driver asks for notification"
+  !driverNotify
+==>
+begin
+  driverNotify := true;
+  staleSeen := false;
+  for e: Entry do
+    if entry[e].state != FREE & entry[e].queue = 0 then
+      entry[e].readsNo := false;
+    end;
   end;
 end;
 
@@ -251,6 +302,17 @@ begin
   paired := paired + 1;
   if runCachedNotify[r] then
     Decide(r);
+    if MERGED_DECISIONS & !EntryOf(q) & FreeFound() then
+      if q = 0 & !driverNotify then
+        staleSeen := true;
+      end;
+      if REFRESH_READ then
+        e := FirstFree();
+        entry[e].state := WAIT;
+        entry[e].queue := q;
+        entry[e].enabled := true;
+      end;
+    end;
   elsif EntryOf(q) then
     e := FindEntry(q);
     if MERGED_DECISIONS then
@@ -264,6 +326,7 @@ begin
     entry[e].state := WAIT;
     entry[e].queue := q;
     entry[e].member[r] := true;
+    entry[e].enabled := false;
   else
     Decide(r);
   end;
@@ -277,11 +340,14 @@ ruleset e: Entry do
   begin
     entry[e].covered := entry[e].member;
     entry[e].state := SENT;
+    entry[e].readsNo := entry[e].queue = 0 & !driverNotify;
   end;
 
+  -- The read sees the driver's flags at some time between request and
+  -- response.
   ruleset value: boolean do
     rule "EVENT response"
-      entry[e].state = SENT
+      entry[e].state = SENT & (!value | !entry[e].readsNo)
     ==>
     begin
       entry[e].notify := value;
@@ -290,17 +356,21 @@ ruleset e: Entry do
   end;
 
   rule "decision"
-    entry[e].state = READY
+    entry[e].state = READY & (!MERGED_DECISIONS | !STORE_WAITS | !storeValid)
   ==>
   var
     notify: boolean;
   begin
-    notify := entry[e].notify;
+    -- An entry whose read covered no run never notifies.
+    notify := entry[e].notify & (!MERGED_DECISIONS | !Empty(entry[e].covered));
     if MERGED_DECISIONS then
-      -- The store never waits. A store still in the register is replaced.
-      storeValid := true;
-      storeQueue := entry[e].queue;
-      storeNotify := notify;
+      -- With STORE_WAITS clear, a store still in the register is replaced.
+      if !(entry[e].enabled & entry[e].notify) then
+        storeValid := true;
+        storeQueue := entry[e].queue;
+        storeNotify := entry[e].notify;
+      end;
+      entry[e].enabled := entry[e].notify;
       for r: Run do
         if (notify & entry[e].member[r]) | entry[e].covered[r] then
           Decide(r);
@@ -385,6 +455,21 @@ cover "run merged after its entry's read went out"
 
 cover "decision while a store waits"
   storeValid & exists e: Entry do entry[e].state = READY | entry[e].state = DECIDED end;
+
+-- Once a run is notified on a cached ENABLE that the driver no longer
+-- holds, the cached flags follow the driver as soon as the queue's entry and
+-- store are gone (Interface, Notification).
+invariant "a stale ENABLE is read again"
+  (staleSeen & !EntryOf(0) & !(storeValid & storeQueue = 0) & !(opStore & opQueue = 0))
+  -> !cached[0];
+
+cover "refresh read while the driver asks for no notification"
+  !MERGED_DECISIONS | exists e: Entry do
+    entry[e].state = SENT & Empty(entry[e].covered) & entry[e].readsNo
+  end;
+
+cover "stale ENABLE seen"
+  !MERGED_DECISIONS | staleSeen & cached[0];
 
 invariant "decisions only after write-dones"
   forall r: Run do decided[r] -> r < paired end;

@@ -9,8 +9,8 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 build=${MODEL_BUILD:-$here/../../build/model}
-limit=300
-threads=2
+limit=600
+threads=4
 status=0
 mkdir -p "$build" || exit 1
 
@@ -87,8 +87,12 @@ if [ "${1:-}" = --counterexamples ]; then
     "VICTIM_FROM_RESULT: false"
   check pipeline_replay_overtaken qcc_pipeline.m "order: operation completes out of order" \
     "REPLAYS_BLOCK_SOURCES: false"
-  check notify_store_waits_spare_credit qcc_notify.m "deadlock" \
+  check notify_store_waits_spare_credit qcc_notify.m "every write-done is accepted\" violated" \
     "MERGED_DECISIONS: false" "CREDITS: 2"
+  check notify_no_refresh_read qcc_notify.m "a stale ENABLE is read again" \
+    "REFRESH_READ: false"
+  check notify_store_replaced qcc_notify.m "a stale ENABLE is read again" \
+    "STORE_WAITS: false"
 else
   check qcc_dma qcc_dma.m pass
   check qcc_pipeline qcc_pipeline.m pass
