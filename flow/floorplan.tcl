@@ -41,16 +41,21 @@ foreach inst [$block getInsts] {
 # The die is a 4:1 rectangle and the core sits one margin inside it, so the die height h
 # solves (4h - 2m)(h - 2m) = core area. The core height is then rounded down to whole
 # rows, so the starting utilization never falls below the target.
-# The closure changes after the RTL freeze added about 3% of cell area, and synthesis that
-# keeps every register of the RTL another 0.9%. At 53.5% the rows rounded up to 336 and a
-# die of 34,507 um2; 53.7% keeps 335 rows and the die within the outline goal of 34,500 um2,
-# inside the 53% target's 1% tolerance.
+# The outline was fixed at the RTL freeze, so later RTL changes must fit inside it: the rows
+# stop where the die would pass the outline goal of 34,500 um2 (335 rows). The fixes after
+# release 1.3 added 2.4% of cell and macro area, which raises the starting utilization of
+# that outline from 53.9% to 55.2%.
 set utilization 0.537
+set outline_goal 34500.0
 set margin 1.08
 set row_height 0.27
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set die_height [expr {(10 * $margin + sqrt(100 * $margin ** 2 - 16 * (4 * $margin ** 2 - $core_target))) / 8}]
 set rows [expr {int(($die_height - 2 * $margin) / $row_height)}]
+set outline_rows [expr {int((sqrt($outline_goal / 4) - 2 * $margin) / $row_height)}]
+if {$rows > $outline_rows} {
+    set rows $outline_rows
+}
 set die_height [expr {$rows * $row_height + 2 * $margin}]
 set die_width [expr {4 * $die_height}]
 set core_left $margin
