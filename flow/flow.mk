@@ -16,7 +16,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 flow_openroad = FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_VT='$(FLOW_VT)' QT_QPA_PLATFORM=offscreen \
     openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan scan pdn place ci-flow flow-timing floorplan-check floorplan-check-shifted
+.PHONY: synth floorplan scan pdn place ci-flow flow-timing floorplan-check floorplan-check-shifted floorplan-check-oversized
 
 # synthesis
 synth: $(FLOW_BUILD)/1_synth.v
@@ -91,6 +91,13 @@ floorplan-check-shifted: $(FLOW_BUILD)/$(FLOW_CHECK_DB)
 	    scripts/check_floorplan.tcl > $(FLOW_BUILD)/floorplan_check_shifted.log 2>&1; test $$? -ne 0
 	grep "FAIL  u_way1.u_ram signal pins on M4 tracks" $(FLOW_BUILD)/floorplan_check_shifted.log
 	grep "check_floorplan: 1 failed" $(FLOW_BUILD)/floorplan_check_shifted.log
+
+# The oversized core is 20 um taller. The check must fail on the starting utilization alone.
+floorplan-check-oversized: $(FLOW_BUILD)/$(FLOW_CHECK_DB)
+	FLOW_DB=$(FLOW_CHECK_DB) FLOW_CASE=tests/cases/oversized_core.tcl $(flow_openroad) \
+	    scripts/check_floorplan.tcl > $(FLOW_BUILD)/floorplan_check_oversized.log 2>&1; test $$? -ne 0
+	grep "FAIL  starting utilization" $(FLOW_BUILD)/floorplan_check_oversized.log
+	grep "check_floorplan: 1 failed" $(FLOW_BUILD)/floorplan_check_oversized.log
 
 # Stages after placement run on eight threads. Repair and routing depend on the thread
 # count, so it is fixed here rather than taken from the machine.

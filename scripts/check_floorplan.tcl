@@ -88,7 +88,8 @@ set utilization [expr {100 * $start_area / $core_area}]
 # The outline is fixed at the RTL freeze, so RTL changes after it can only raise the
 # utilization, and only a die larger than the target asks for fails.
 result [expr {$utilization >= $utilization_target - $utilization_tolerance}] \
-    [format "starting utilization %.1f%% (at least %.0f%%)" $utilization $utilization_target]
+    [format "starting utilization %.1f%% (at least %.0f%%, target %.0f%%)" $utilization \
+        [expr {$utilization_target - $utilization_tolerance}] $utilization_target]
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
