@@ -80,11 +80,12 @@ set_false_path -hold -from [matching_ports {core_rst_n reg_rst_n}]
 # TAP
 # tms and tdi change on the falling edge of tck at the tester, and the tester samples tdo
 # on the rising edge. The tester's 2 ns count from the mean tck arrival at the TAP
-# registers, which the tree puts about 80 ps after the pin, so each bound is 100 ps wider.
-set_input_delay -clock tck -clock_fall -max 2100 [matching_ports {tms tdi}]
+# registers, which the tree puts up to 140 ps after the pin since the TAP updates on the
+# falling edge (run 18), so each bound is 200 ps wider.
+set_input_delay -clock tck -clock_fall -max 2200 [matching_ports {tms tdi}]
 set_input_delay -clock tck -clock_fall -min 0 [matching_ports {tms tdi}]
 set_output_delay -clock tck -max 2000 [matching_ports tdo]
-set_output_delay -clock tck -min -100 [matching_ports tdo]
+set_output_delay -clock tck -min -200 [matching_ports tdo]
 
 # trst_n clears the TAP asynchronously at any time, so it only needs to reach every TAP
 # register within half a tck cycle.

@@ -50,6 +50,7 @@ report_checks -path_delay min -scenes fast -format slack_only
 report_checks -path_delay min -scenes slow -format slack_only
 report_tns -max
 report_tns -min
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 
 # repair by threshold flavour
 # Every cell of the kit comes in three flavours with the same outline and pins, so a swap
@@ -267,11 +268,22 @@ puts "qcc ECO: [llength [slew_violators]] pins over the 320 ps limit after the s
 # are sign-off's own.
 # Hold is repaired at SS as well as at FF: the clock skew grows at SS faster than a
 # port's input buffer, and run 15's one sign-off miss was hold at SS.
+# An endpoint whose path has no cell left to swap is set aside, and the round goes on with
+# the next failing endpoint. Run 18 stopped at a port input at -16.4 ps that no swap could
+# mend, and left three macro inputs failing hold at FF behind it.
 foreach {check corner step target limit} {max slow -1 2e-12 300 min fast 1 1e-12 300 min slow 1 1e-12 300} {
     set tried [dict create]
+    set unfixable [dict create]
     for {set round 0} {$round < $limit} {incr round} {
-        set path [lindex [find_timing_paths -path_delay $check -scenes $corner -sort_by_slack -group_path_count 1] 0]
-        if {$path eq "" || [$path slack] >= $target} break
+        set path ""
+        foreach candidate [find_timing_paths -path_delay $check -scenes $corner -sort_by_slack \
+                -group_path_count 200 -endpoint_path_count 1] {
+            if {[$candidate slack] >= $target} break
+            if {[dict exists $unfixable [sta::get_full_name [$candidate pin]]]} continue
+            set path $candidate
+            break
+        }
+        if {$path eq ""} break
         set choice ""
         foreach inst [path_cells $path] {
             set name [sta::get_full_name $inst]
@@ -286,12 +298,17 @@ foreach {check corner step target limit} {max slow -1 2e-12 300 min fast 1 1e-12
             set choice [list $inst $master]
             break
         }
-        if {$choice eq ""} break
+        if {$choice eq ""} {
+            dict set unfixable [sta::get_full_name [$path pin]] 1
+            continue
+        }
         lassign $choice inst master
         dict set tried $name 1
         swap $inst $master
         lappend swaps [list [[sta::sta_to_db_inst $inst] getName] $master]
     }
+    puts "qcc ECO: $check at $corner, [dict size $unfixable] endpoints with no cell left to swap\
+        ([lrange [dict keys $unfixable] 0 9])"
 }
 puts "qcc ECO: [llength $swaps] flavour swaps"
 
@@ -314,3 +331,4 @@ report_checks -path_delay min -scenes fast -format slack_only
 report_checks -path_delay min -scenes slow -format slack_only
 report_tns -max
 report_tns -min
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
