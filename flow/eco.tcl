@@ -50,6 +50,7 @@ report_checks -path_delay min -scenes fast -format slack_only
 report_checks -path_delay min -scenes slow -format slack_only
 report_tns -max
 report_tns -min
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 
 # repair by threshold flavour
@@ -271,7 +272,15 @@ puts "qcc ECO: [llength [slew_violators]] pins over the 320 ps limit after the s
 # An endpoint whose path has no cell left to swap is set aside, and the round goes on with
 # the next failing endpoint. Run 18 stopped at a port input at -16.4 ps that no swap could
 # mend, and left three macro inputs failing hold at FF behind it.
-foreach {check corner step target limit} {max slow -1 2e-12 300 min fast 1 1e-12 300 min slow 1 1e-12 300} {
+# A hold swap takes only a cell with 30 ps of setup slack, yet in run 19 the hold rounds
+# took setup from +6.4 to -2.7 ps. Setup is therefore repaired once more at the end, by
+# cells that keep 10 ps of hold slack.
+foreach {check corner step target limit guard} {
+    max slow -1 2e-12 300 none
+    min fast 1 1e-12 300 setup
+    min slow 1 1e-12 300 setup
+    max slow -1 2e-12 300 hold
+} {
     set tried [dict create]
     set unfixable [dict create]
     for {set round 0} {$round < $limit} {incr round} {
@@ -291,9 +300,10 @@ foreach {check corner step target limit} {max slow -1 2e-12 300 min fast 1 1e-12
             if {$check eq "min" && [dict exists $slew_fixed $name]} continue
             set master [flavour [[[sta::sta_to_db_inst $inst] getMaster] getName] $step]
             if {$master eq ""} continue
-            if {$check eq "min"} {
+            if {$guard ne "none"} {
                 set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
-                if {[get_property $output slack_max] < 30} continue
+                if {$guard eq "setup" && [get_property $output slack_max] < 30} continue
+                if {$guard eq "hold" && [get_property $output slack_min] < 10} continue
             }
             set choice [list $inst $master]
             break
@@ -331,4 +341,5 @@ report_checks -path_delay min -scenes fast -format slack_only
 report_checks -path_delay min -scenes slow -format slack_only
 report_tns -max
 report_tns -min
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
