@@ -36,7 +36,7 @@ tree from the pins, so the chip must deliver the two clocks to the pins
 with aligned edges, as it does for any pair of synchronous clocks. Both
 functional clocks run at 100 MHz from the same pins during scan shift.
 
-The block's own trees, in run 16, are given below. The latency is the
+The block's own trees, in run 19, are given below. The latency is the
 mean arrival at the registers from the clock pin, and the top must
 balance its own trees to it. The port skew is the largest distance of a
 port register's arrival from that mean.
@@ -50,25 +50,25 @@ port register's arrival from that mean.
      - Latency FF (ps)
      - Port skew SS (ps)
    * - ``core_clk``
-     - 294.8
-     - 222.3
-     - 184.3
-     - 21.1 (limit 58.8)
+     - 343.3
+     - 255.0
+     - 207.5
+     - 22.0 (limit 58.8)
    * - ``reg_clk``
-     - 319.7
-     - 236.5
-     - 188.2
-     - 8.8 (limit 117.6)
+     - 339.1
+     - 251.1
+     - 199.9
+     - 6.4 (limit 117.6)
    * - ``tck``
-     - 84.9
-     - 61.5
-     - 48.8
-     - 11.7
+     - 141.4
+     - 103.5
+     - 82.6
+     - 6.8
 
-The largest skew between any two registers of ``core_clk`` is 97.4 ps
+The largest skew between any two registers of ``core_clk`` is 95.9 ps
 at SS. Each macro takes its clock from a buffer of its own, fed next to
 the leaf buffer nearest to it, so the macros see about the flops'
-insertion delay. The worst clock-pin slew of a register is 57.4 ps at TT
+insertion delay. The worst clock-pin slew of a register is 35.1 ps at TT
 against 60 ps.
 
 Resets
@@ -253,12 +253,13 @@ in two rows at the centre line plus and minus 25 um, as the sign-off
 analysis assumes. The abstract carries the M8 and M9 straps as supply
 pins, so the top's grid can join them anywhere.
 
-In run 16 the sustained workload (``+test=workload``, 7,068 ns at TT)
-draws 44.65 mW, of which 28.31 mW is the eight macros, 5.61 mW the clock
-trees and 1.14 mW leakage. The drop limit is 3% at 1.25 times the
+In run 19 the sustained workload (``+test=workload``, 7,068 ns at TT,
+with a completion for every descriptor) draws 45.84 mW, of which
+28.31 mW is the eight macros, 5.92 mW the clock trees and 1.15 mW
+leakage. The drop limit is 3% at 1.25 times the
 workload's power, which is 2.4% at the workload's power itself. The
 block's own drop, fed from the bumps as above, is 2.25% (15.7 mV) on VDD
-at ``u_cpl.u_ram`` and 1.51% on VSS. Scaled to 1.25 times the power, VDD
+at ``u_cpl.u_ram`` and 1.50% on VSS. Scaled to 1.25 times the power, VDD
 drops 2.81%, which leaves 0.19% of the 3% for the top's grid between the
 bumps and the block's M9 straps. The SRAM macros have only a typical
 view in the kit, so their power, and the drop and total that rest on it,
@@ -328,17 +329,13 @@ Not done by the block
 Open items
 ----------
 
-The whole sign-off run on run 16, built from an empty checkout, ends
+The whole sign-off run on run 19, built from an empty checkout, ends
 SIGNOFF PASS, and ``signoff/pending`` lists no timing item. Its margins
-are small (setup +3.3 ps at SS, hold +2.2 ps at FF). Every figure in
-this document is run 16's.
+are small (setup +6.4 ps at SS, hold +1.1 ps at FF). Every figure in
+this document is run 19's.
 
 ``signoff/pending`` also lists the bench's known weaknesses, each with
 what it leaves unchecked.
 
 The design review lists the open functional rows (C9 and V4), each of
 which is stated in the Interface document.
-
-The RTL after release 1.3 has been laid out only to global route, so
-the figures of this document are those of the RTL before its last fixes (Interface, Closing
-a queue, Notification, Prefetch and Memory test).

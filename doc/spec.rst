@@ -774,8 +774,15 @@ after the RTL freeze brought the cells to 8,751 um2, and the synthesis
 that keeps every register of the RTL to 8,830 um2. With the outline held
 to the goal of 34,500 um2, the floorplan aims at 53.7% and rounds the
 core down to whole rows, which gives a core of 33,311 um2 (53.9%) and a
-die of 370.44 um by 92.61 um in runs 11 to 13. At 53.5% the rows rounded up to
+die of 370.44 um by 92.61 um in runs 11 to 16. At 53.5% the rows rounded up to
 a die of 34,507 um2 (run 10).
+
+That outline is now fixed, and later RTL changes must fit inside it. The
+fixes after release 1.3 add 2.4% to the cell and macro area, and at 53.7%
+they gave a die of 374.76 um by 93.69 um (35,111 um2, run 18). The
+floorplan therefore stops the rows at the outline goal, which keeps the
+die at 370.44 um by 92.61 um and raises the starting utilization to
+55.2% (run 19).
 
 The plan laid the 256x128 macros on their side, since at 84 um they
 were too tall to stand in an 85 um core. The first synthesis made the

@@ -212,6 +212,32 @@ stages 8, and detailed routing 14 from run 7 on.
      - not routed
      - not routed
      - 61,260 after synthesis, 70,416 after global route
+   * - 18
+     - ``beaad9b``, flow of ``629c6d6``, empty checkout
+     - every stage to GDS and the whole sign-off run: SIGNOFF FAIL on
+       the outline (35,111 um2), its bump file, three macro-input hold
+       paths at FF and the TAP port bounds
+     - +1.0 after global route, +6.3 sign-off
+     - 0 after global route, 0 sign-off
+     - +1.0 after global route (6 ps port margin included), -4.4
+       sign-off (FF)
+     - 0
+     - 0 router; 0 in GDS beyond stock
+     - 10,067 after routing
+     - 61,252 after synthesis, 70,416 after global route
+   * - 19
+     - ``beaad9b``, flow of ``1d89c76`` (frozen outline), empty
+       checkout; ECO and TAP bounds of ``1891454`` from global route on,
+       ECO of ``629c579``
+     - every stage to GDS and the whole sign-off run: SIGNOFF PASS
+     - -49.4 before and +1.4 after global route repair, +6.4 sign-off
+     - -1,926.7 before global route repair, 0 sign-off
+     - +4.9 after global route (6 ps port margin included), +1.1
+       sign-off (FF)
+     - 0
+     - 0 router; 0 in GDS beyond stock
+     - 9,881 after routing
+     - 61,252 after synthesis, 68,548 after global route
 
 Records:
 
@@ -241,3 +267,6 @@ Records:
   checkout that ends SIGNOFF PASS, and release 1.3.
 * ``13_new_rtl.rst``: run 17, the first layout of the RTL after release
   1.3, to global route, and the hold cells in the last slew repair.
+* ``14_frozen_outline.rst``: runs 18 and 19, the outline held to the
+  goal fixed at the RTL freeze, the ECO stage's hold and setup rounds,
+  the TAP port bounds, and release 1.4.
