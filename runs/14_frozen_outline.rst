@@ -139,8 +139,9 @@ drop are close to run 16's (44.65 mW, 2.25%). ``make checks``, ``make
 test-dft`` (with the TAP that updates on the falling edge of ``tck``)
 and ``make views`` with its readback pass on run 19's build.
 
-Not run on run 19: ``make views-check-bad`` (the readback's failing
-cases), and a build on another machine.
+``make views-check-bad`` on run 19's views passes: each of its six cases
+stops the readback on its own fault. Not run: a build of the same commit
+on another machine.
 
 ``signoff run --release`` on run 19's build, after ``make views``, ends
 SIGNOFF PASS with 29 checks passing. Release 1.4 is that build.
