@@ -227,8 +227,8 @@ stages 8, and detailed routing 14 from run 7 on.
      - 61,252 after synthesis, 70,416 after global route
    * - 19
      - ``beaad9b``, flow of ``1d89c76`` (frozen outline), empty
-       checkout; ECO and TAP bounds of ``1891454`` from global route on,
-       ECO of ``629c579``
+       checkout; ECO and TAP bounds of ``1891454`` from detailed route
+       on, ECO of ``629c579``
      - every stage to GDS and the whole sign-off run: SIGNOFF PASS
      - -49.4 before and +1.4 after global route repair, +6.4 sign-off
      - -1,926.7 before global route repair, 0 sign-off
