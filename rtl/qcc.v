@@ -659,6 +659,7 @@ module qcc (
     wire [15:0] run_new_used;
     wire [17:0] run_event;
     wire [15:0] run_ring_size;
+    wire        run_stored;
 
     qcc_writeback #(
         .PF_STREAMS (PF_STREAMS)
@@ -709,6 +710,7 @@ module qcc (
         .run_new_used       (run_new_used),
         .run_event          (run_event),
         .run_ring_size      (run_ring_size),
+        .run_stored         (run_stored),
         .dma_wb_valid       (dma_wb_valid),
         .dma_wb_ready       (dma_wb_ready),
         .dma_wb_qid         (dma_wb_qid),
@@ -730,6 +732,7 @@ module qcc (
         .run_new_used      (run_new_used),
         .run_event         (run_event),
         .run_ring_size     (run_ring_size),
+        .run_stored        (run_stored),
         .dma_wb_done_valid (dma_wb_done_valid),
         .dma_wb_done_ready (dma_wb_done_ready),
         .dma_wb_done_flush (dma_wb_done_flush),

@@ -22,6 +22,7 @@ module qcc_notify #(
     input  wire [15:0] run_new_used,
     input  wire [17:0] run_event,
     input  wire [15:0] run_ring_size,
+    input  wire        run_stored,
 
     input  wire        dma_wb_done_valid,
     output wire        dma_wb_done_ready,
@@ -131,6 +132,11 @@ module qcc_notify #(
     assign run_ready = pending_room && !fresh_insert;
 
     // inputs straight from the write-back result register or a table entry
+    // An EVENT_STORE issued after a run's CPL_ADVANCE changes the context
+    // under the run's cached flags, so such a run never skips its store.
+    wire store_take = store_valid && store_ready;
+    wire store_enable = (store_event[17:16] == 2'd0);
+
     wire                   first_valid = fresh_insert || run_take;
     wire                   first_fresh = fresh_insert;
     wire [INDEX_WIDTH-1:0] first_index = ready_index;
@@ -140,6 +146,7 @@ module qcc_notify #(
     wire [15:0]            first_old = fresh_insert ? entry_old[ready_index] : run_old_used;
     wire [15:0]            first_new = fresh_insert ? entry_sent_new[ready_index] : run_new_used;
     wire [15:0]            first_event = fresh_insert ? entry_event[ready_index][15:0] : run_event[15:0];
+    wire                   first_stored = run_stored || (store_take && (store_qid == run_qid));
 
     // linear positions
     wire [15:0] first_linear_old = first_old[15] ? {1'b0, first_old[14:0]} : first_old[14:0] + first_ring_size;
@@ -157,6 +164,7 @@ module qcc_notify #(
     reg [15:0]            second_linear_old;
     reg [15:0]            second_linear_new;
     reg [15:0]            second_linear_event;
+    reg                   second_stored;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -177,6 +185,7 @@ module qcc_notify #(
         second_linear_old   <= first_linear_old;
         second_linear_new   <= first_linear_new;
         second_linear_event <= first_linear_event;
+        second_stored       <= first_stored;
     end
 
     // distances modulo twice the ring size
@@ -199,6 +208,7 @@ module qcc_notify #(
     reg [15:0]            third_new;
     reg [15:0]            third_event_distance;
     reg [15:0]            third_new_distance;
+    reg                   third_stored;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -218,12 +228,14 @@ module qcc_notify #(
         third_new            <= second_new;
         third_event_distance <= event_distance;
         third_new_distance   <= new_distance;
+        third_stored         <= second_stored || (store_take && (store_qid == second_qid));
     end
 
     // ENABLE, or DESC with the event position inside the run
     wire crossed = (third_event_distance < third_new_distance);
     wire third_notify = (third_flags == 2'd0) || ((third_flags == 2'd2) && crossed);
     wire pending_push = third_valid && !third_fresh;
+    wire third_enabled = (third_flags == 2'd0) && !third_stored && !(store_take && (store_qid == third_qid));
 
     // entries waiting for their write-done
     wire        pending_valid;
@@ -236,7 +248,7 @@ module qcc_notify #(
         .rst        (rst),
         .push_valid (pending_push),
         .push_ready (),
-        .push_data  ({third_flags == 2'd0, third_new_distance, third_qid, third_notify, third_old, third_new, third_ring_size}),
+        .push_data  ({third_enabled, third_new_distance, third_qid, third_notify, third_old, third_new, third_ring_size}),
         .pop_valid  (pending_valid),
         .pop_ready  (pending_pop),
         .pop_data   (pending_head),
@@ -254,7 +266,7 @@ module qcc_notify #(
         end
     end
 
-    wire        head_enabled = pending_head[77];
+    wire        head_cached = pending_head[77];
     wire [15:0] head_length = pending_head[76:61];
     wire [11:0] head_qid = pending_head[60:49];
     wire        head_notify = pending_head[48];
@@ -264,6 +276,7 @@ module qcc_notify #(
 
     // queue IDs of the pending entries, for the work query
     reg [PENDING_DEPTH-1:0]         pending_live;
+    reg [PENDING_DEPTH-1:0]         pending_stored;
     reg [11:0]                      pending_qid [0:PENDING_DEPTH-1];
     reg [PENDING_POINTER_WIDTH-1:0] pending_write;
     reg [PENDING_POINTER_WIDTH-1:0] pending_read;
@@ -290,6 +303,18 @@ module qcc_notify #(
             pending_qid[pending_write] <= third_qid;
         end
     end
+
+    always @(posedge clk) begin
+        for (int i = 0; i < PENDING_DEPTH; i = i + 1) begin
+            if (pending_push && (pending_write == i[PENDING_POINTER_WIDTH-1:0])) begin
+                pending_stored[i] <= 1'b0;
+            end else if (store_take && pending_live[i] && (pending_qid[i] == store_qid)) begin
+                pending_stored[i] <= 1'b1;
+            end
+        end
+    end
+
+    wire head_enabled = head_cached && !pending_stored[pending_read];
 
     // write-done pin register
     // The enable travels with each write-done, so a change only applies to
@@ -421,10 +446,13 @@ module qcc_notify #(
                 entry_ring_size[e] <= head_ring_size;
                 entry_joined[e]    <= 1'b0;
                 entry_filled[e]    <= !head_notify;
-                entry_enabled[e]   <= head_enabled;
+                entry_enabled[e]   <= (store_take && (store_qid == head_qid)) ? store_enable : head_enabled;
                 entry_room[e]      <= head_notify ? head_ring_size : allocate_room;
                 entry_wide[e]      <= !head_notify && (allocate_room == 16'd0);
             end else begin
+                if (store_take && (entry_state[e] != ENTRY_FREE) && (entry_qid[e] == store_qid)) begin
+                    entry_enabled[e] <= store_enable;
+                end
                 if (request_load && (wait_index == e[INDEX_WIDTH-1:0])) begin
                     entry_state[e]       <= ENTRY_SENT;
                     entry_sent_new[e]    <= entry_new[e];

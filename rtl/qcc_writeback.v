@@ -67,6 +67,7 @@ module qcc_writeback #(
     output wire [15:0]  run_new_used,
     output wire [17:0]  run_event,
     output wire [15:0]  run_ring_size,
+    output wire         run_stored,
 
     output wire         dma_wb_valid,
     input  wire         dma_wb_ready,
@@ -114,6 +115,17 @@ module qcc_writeback #(
     end
 
     assign cpl_query_qid = pin_data[11:0];
+
+    // queue of the pin register's second entry, for the work query
+    // The skid fills its second entry only while fe_cpl_ready is high, and
+    // fe_cpl_ready stays low while that entry is held.
+    reg [11:0] pin_spare_qid;
+
+    always @(posedge clk) begin
+        if (fe_cpl_ready) begin
+            pin_spare_qid <= fe_cpl_data[11:0];
+        end
+    end
 
     // merge stage
     reg                  merge_valid;
@@ -375,6 +387,54 @@ module qcc_writeback #(
     assign cpl_addr = do_write ? stage_write_pointer : stage_read_pointer;
     assign cpl_wdata = {1'b0, emit_record};
 
+    // queue IDs of the staged runs
+    // The staging macro cannot be searched, so each run's queue ID is also
+    // kept in flops from its staging write until it is read back.
+    localparam STAGE_DEPTH = 128;
+
+    reg [STAGE_DEPTH-1:0] staged_live;
+    reg [6:0]             read_index;
+    wire [STAGE_DEPTH-1:0] staged_match;
+
+    generate
+        for (g = 0; g < STAGE_DEPTH; g = g + 1) begin : g_staged
+            wire       staged_clk;
+            reg [11:0] staged_qid;
+
+            qcc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (do_write && (stage_write_pointer == g[6:0])),
+                .test_enable (scan_en),
+                .gated_clk   (staged_clk)
+            );
+
+            always @(posedge staged_clk) begin
+                staged_qid <= emit_record[11:0];
+            end
+
+            assign staged_match[g] = staged_live[g] && (staged_qid == work_qid);
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (do_read) begin
+            read_index <= stage_read_pointer;
+        end
+    end
+
+    // A write may reuse the slot read in the cycle before, so setting wins.
+    always @(posedge clk) begin
+        for (int i = 0; i < STAGE_DEPTH; i = i + 1) begin
+            if (rst) begin
+                staged_live[i] <= 1'b0;
+            end else if (do_write && (stage_write_pointer == i[6:0])) begin
+                staged_live[i] <= 1'b1;
+            end else if (read_pending && (read_index == i[6:0])) begin
+                staged_live[i] <= 1'b0;
+            end
+        end
+    end
+
     // runs read back from the macro
     wire        advance_valid;
     wire        advance_ready;
@@ -393,6 +453,15 @@ module qcc_writeback #(
         .count      (advance_count)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // queue of the second run in the read-back FIFO, for the work query
+    reg [11:0] advance_tail_qid;
+
+    always @(posedge clk) begin
+        if (read_pending) begin
+            advance_tail_qid <= cpl_rdata[11:0];
+        end
+    end
 
     // operation source
     reg [CREDIT_WIDTH-1:0] credits_used;
@@ -440,6 +509,52 @@ module qcc_writeback #(
         end
     end
 
+    // CPL_ADVANCE operations out at the core
+    // An EVENT_STORE issued while a CPL_ADVANCE of its queue is out lands
+    // after it, so the event flags in that result are marked as old.
+    reg [CPL_CREDITS-1:0] flight_live;
+    reg [CPL_CREDITS-1:0] flight_stored;
+    reg [11:0]            flight_qid [0:CPL_CREDITS-1];
+    reg [CPL_CREDITS-1:0] flight_insert;
+    reg [CPL_CREDITS-1:0] flight_remove;
+    reg                   flight_result_stored;
+
+    always @(*) begin
+        flight_insert = {CPL_CREDITS{1'b0}};
+        flight_remove = {CPL_CREDITS{1'b0}};
+        flight_result_stored = 1'b0;
+        for (int f = CPL_CREDITS - 1; f >= 0; f = f - 1) begin
+            if (!flight_live[f]) begin
+                flight_insert = {CPL_CREDITS{1'b0}};
+                flight_insert[f] = take_advance;
+            end
+            if (flight_live[f] && (flight_qid[f] == cpl_res_qid)) begin
+                flight_remove = {CPL_CREDITS{1'b0}};
+                flight_remove[f] = result_take;
+                flight_result_stored = flight_result_stored || flight_stored[f];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (int f = 0; f < CPL_CREDITS; f = f + 1) begin
+            if (rst) begin
+                flight_live[f] <= 1'b0;
+            end else if (flight_insert[f]) begin
+                flight_live[f]   <= 1'b1;
+                flight_stored[f] <= 1'b0;
+                flight_qid[f]    <= advance_record[11:0];
+            end else begin
+                if (flight_remove[f]) begin
+                    flight_live[f] <= 1'b0;
+                end
+                if (take_store && (flight_qid[f] == store_qid)) begin
+                    flight_stored[f] <= 1'b1;
+                end
+            end
+        end
+    end
+
     // result stage
     reg        result_valid;
     reg [11:0] result_qid;
@@ -450,6 +565,7 @@ module qcc_writeback #(
     reg [15:0] result_id;
     reg [26:0] result_len;
     reg        result_write;
+    reg        result_stored;
     reg        flush_pending;
 
     wire wb_in_ready;
@@ -478,6 +594,14 @@ module qcc_writeback #(
         end
     end
 
+    always @(posedge clk) begin
+        if (cpl_res_ready) begin
+            result_stored <= flight_result_stored || (take_store && (store_qid == cpl_res_qid));
+        end else if (take_store && (store_qid == result_qid)) begin
+            result_stored <= 1'b1;
+        end
+    end
+
     // flush marker after reset
     always @(posedge clk) begin
         if (rst) begin
@@ -493,48 +617,35 @@ module qcc_writeback #(
     assign run_new_used = result_new_used;
     assign run_event = result_event;
     assign run_ring_size = result_ring_size;
-
-    // Staged runs are counted by qid[3:0] from their staging write until
-    // their CPL_ADVANCE result moves on, because the macro cannot be searched.
-    reg [7:0] staged_count [0:15];
-
-    always @(posedge clk) begin
-        for (int b = 0; b < 16; b = b + 1) begin
-            if (rst) begin
-                staged_count[b] <= 8'd0;
-            end else begin
-                staged_count[b] <= staged_count[b]
-                                 + {7'd0, do_write && (emit_record[3:0] == b[3:0])}
-                                 - {7'd0, result_move && (result_qid[3:0] == b[3:0])};
-            end
-        end
-    end
+    assign run_stored = result_stored;
 
     // completion work of the queue in S2
-    // A completion in the pin register's second entry is not visible, so
-    // while it is there every queue counts as busy.
     reg slot_match;
-    reg staged_match;
+    reg flight_match;
 
     always @(*) begin
         slot_match = 1'b0;
         for (int i = 0; i < PF_STREAMS; i = i + 1) begin
             slot_match = slot_match || (run_open[i] && (run_record[63*i +: 12] == work_qid));
         end
-        staged_match = 1'b0;
-        for (int b = 0; b < 16; b = b + 1) begin
-            staged_match = staged_match || ((work_qid[3:0] == b[3:0]) && (staged_count[b] != 8'd0));
+        flight_match = 1'b0;
+        for (int f = 0; f < CPL_CREDITS; f = f + 1) begin
+            flight_match = flight_match || (flight_live[f] && (flight_qid[f] == work_qid));
         end
     end
 
     always @(posedge clk) begin
-        work_busy <= (pin_valid && !fe_cpl_ready)
-                  || (pin_valid && (pin_data[11:0] == work_qid))
+        work_busy <= (pin_valid && (pin_data[11:0] == work_qid))
+                  || (pin_valid && !fe_cpl_ready && (pin_spare_qid == work_qid))
                   || (merge_valid && (merge_qid == work_qid))
                   || slot_match
                   || (emit_valid && (emit_record[11:0] == work_qid))
-                  || staged_match
-                  || (cpl_op_valid && (cpl_op_qid == work_qid));
+                  || (|staged_match)
+                  || (advance_valid && (advance_record[11:0] == work_qid))
+                  || ((advance_count == 2'd2) && (advance_tail_qid == work_qid))
+                  || (cpl_op_valid && (cpl_op_qid == work_qid))
+                  || flight_match
+                  || (result_valid && (result_qid == work_qid));
     end
 
     // used-descriptor pin register
