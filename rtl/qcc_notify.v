@@ -134,7 +134,18 @@ module qcc_notify #(
     // inputs straight from the write-back result register or a table entry
     // An EVENT_STORE issued after a run's CPL_ADVANCE changes the context
     // under the run's cached flags, so such a run never skips its store.
-    wire store_take = store_valid && store_ready;
+    // Runs are marked in the cycle after the store is taken, while the
+    // store register still holds it, to keep the marks off the pipeline's
+    // ready path.
+    reg store_take;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            store_take <= 1'b0;
+        end else begin
+            store_take <= store_valid && store_ready;
+        end
+    end
     wire store_enable = (store_event[17:16] == 2'd0);
 
     wire                   first_valid = fresh_insert || run_take;

@@ -511,7 +511,22 @@ module qcc_writeback #(
 
     // CPL_ADVANCE operations out at the core
     // An EVENT_STORE issued while a CPL_ADVANCE of its queue is out lands
-    // after it, so the event flags in that result are marked as old.
+    // after it, so the event flags in that result are marked as old. Both
+    // are entered a cycle after the operation register takes them, from
+    // that register, to keep them off the pipeline's ready path.
+    reg                   advance_issued;
+    reg                   store_issued;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            advance_issued <= 1'b0;
+            store_issued   <= 1'b0;
+        end else begin
+            advance_issued <= take_advance;
+            store_issued   <= take_store;
+        end
+    end
+
     reg [CPL_CREDITS-1:0] flight_live;
     reg [CPL_CREDITS-1:0] flight_stored;
     reg [11:0]            flight_qid [0:CPL_CREDITS-1];
@@ -526,7 +541,7 @@ module qcc_writeback #(
         for (int f = CPL_CREDITS - 1; f >= 0; f = f - 1) begin
             if (!flight_live[f]) begin
                 flight_insert = {CPL_CREDITS{1'b0}};
-                flight_insert[f] = take_advance;
+                flight_insert[f] = advance_issued;
             end
             if (flight_live[f] && (flight_qid[f] == cpl_res_qid)) begin
                 flight_remove = {CPL_CREDITS{1'b0}};
@@ -543,12 +558,12 @@ module qcc_writeback #(
             end else if (flight_insert[f]) begin
                 flight_live[f]   <= 1'b1;
                 flight_stored[f] <= 1'b0;
-                flight_qid[f]    <= advance_record[11:0];
+                flight_qid[f]    <= cpl_op_qid;
             end else begin
                 if (flight_remove[f]) begin
                     flight_live[f] <= 1'b0;
                 end
-                if (take_store && (flight_qid[f] == store_qid)) begin
+                if (store_issued && (flight_qid[f] == cpl_op_qid)) begin
                     flight_stored[f] <= 1'b1;
                 end
             end
@@ -596,8 +611,8 @@ module qcc_writeback #(
 
     always @(posedge clk) begin
         if (cpl_res_ready) begin
-            result_stored <= flight_result_stored || (take_store && (store_qid == cpl_res_qid));
-        end else if (take_store && (store_qid == result_qid)) begin
+            result_stored <= flight_result_stored || (store_issued && (cpl_op_qid == cpl_res_qid));
+        end else if (store_issued && (cpl_op_qid == result_qid)) begin
             result_stored <= 1'b1;
         end
     end
