@@ -965,6 +965,7 @@
     op(OP_READ, 'h106, '0);
     test_closing_work();
     test_closing_beside_runs();
+    test_closing_idle();
   endtask
 
   // INIT and INVALIDATE of a queue whose completion work is still inside the
@@ -1102,6 +1103,137 @@
 
     drain();
     fe.auto_enable = 0;
+  endtask
+
+  // completions of the busy queues not yet sent, or sent and still in the block
+  function automatic int busy_work(int busy[2]);
+    int left;
+    left = fe.completions.size();
+    foreach (busy[i])
+      left += model.get(busy[i]).completions.size() + model.get(busy[i]).written_runs.size();
+    return left;
+  endfunction
+
+  // An INIT or INVALIDATE of an idle queue, repeated 20 to 100 cycles after
+  // each RETRY for up to 2,000 cycles. The queue was never kicked and never
+  // had a completion, so whatever the busy queues do, it must be answered OK
+  // at its first try.
+  task automatic close_idle(input bit [3:0] code, input int qid, input int busy[2], input bit cpl_low);
+    bit [127:0] data;
+    bit [1:0] status;
+    string name;
+    int tries;
+    longint first;
+    longint low_before;
+    longint limit;
+
+    name = (code == OP_INIT) ? "INIT" : "INVALIDATE";
+    cycles(rng.range(20, 100));
+    first = core_cycle;
+    low_before = cpl_ready_low;
+    tries = 0;
+    do begin
+      if (tries > 0)
+        cycles(rng.range(20, 100));
+      // send while slow write-dones hold fe_cpl_ready low
+      limit = core_cycle + 500;
+      while (cpl_low && fe_cpl_ready && fe.completions.size() > 0) begin
+        @(posedge core_clk);
+        if (core_cycle > limit)
+          fail($sformatf("fe_cpl_ready stayed high for 500 cycles before the %s of queue %h", name, 12'(qid)));
+      end
+      do_op(code, qid, {23'd0, 1'b0, 16'd64}, data, status);
+      tries++;
+      if (status != ST_OK && status != ST_RETRY)
+        fail($sformatf("%s of idle queue %h answered %0d", name, 12'(qid), status));
+    end while (status == ST_RETRY && core_cycle - first < 2000);
+
+    $display("%s of idle queue %h beside runs of %h and %h: tries %0d, cycles %0d, fe_cpl_ready low in %0d of them",
+             name, 12'(qid), 12'(busy[0]), 12'(busy[1]), tries, core_cycle - first, cpl_ready_low - low_before);
+    if (status != ST_OK)
+      fail($sformatf("%s of idle queue %h answered RETRY at all %0d tries over %0d cycles while queues %h and %h closed runs",
+                     name, 12'(qid), tries, core_cycle - first, 12'(busy[0]), 12'(busy[1])));
+    else if (tries > 1)
+      fail($sformatf("%s of idle queue %h answered OK only at try %0d, %0d cycles after the first, while queues %h and %h closed runs",
+                     name, 12'(qid), tries, core_cycle - first, 12'(busy[0]), 12'(busy[1])));
+    else if (busy_work(busy) == 0)
+      fail($sformatf("queues %h and %h had no completion left in the block when the %s of queue %h was answered",
+                     12'(busy[0]), 12'(busy[1]), name, 12'(qid)));
+  endtask
+
+  // Completions alternate between the busy queues, one run each, spaced by
+  // gaps drawn from the range given. The idle queues are cached by an INIT
+  // first and are then each closed by an INIT and an INVALIDATE.
+  task automatic close_beside_traffic(input int busy[2], input int idle[2], input int count, input int gap_min, input int gap_max,
+                                      input bit cpl_low);
+    bit [63:0] word;
+    int delay;
+    int writes;
+    longint limit;
+
+    // no KICK after a RETRY, so that the queues stay idle
+    foreach (idle[i]) begin
+      init_queue(idle[i], 64, 0);
+      rings[idle[i]].kick_on_refusal = 0;
+    end
+    wait_quiet(100);
+
+    delay = 0;
+    for (int k = 0; k < count; k++) begin
+      if (!rings[busy[k % 2]].completed(word))
+        fail($sformatf("queue %h has no received chain to complete", 12'(busy[k % 2])));
+      word[63] = 1;
+      delay += rng.range(gap_min, gap_max);
+      fe.complete(word, delay);
+    end
+
+    // traffic under way
+    writes = count_used_writes;
+    limit = core_cycle + 2000;
+    while (count_used_writes - writes < 20) begin
+      @(posedge core_clk);
+      if (core_cycle > limit)
+        fail($sformatf("queues %h and %h wrote %0d runs in 2000 cycles", 12'(busy[0]), 12'(busy[1]), count_used_writes - writes));
+    end
+
+    foreach (idle[i]) begin
+      close_idle(OP_INIT, idle[i], busy, cpl_low);
+      close_idle(OP_INVALIDATE, idle[i], busy, cpl_low);
+    end
+
+    wait_quiet(600);
+    model.check_settled(1);
+  endtask
+
+  // Two queues with qid[3:0] 3 and no in_order close a run with every
+  // completion. First the runs come every 3 to 6 cycles with quick
+  // write-dones, beside idle queues 023 (same low nibble) and 024. Then they
+  // come back to back with write-dones 100 to 200 cycles late, so that
+  // fe_cpl_ready is low most of the time, beside idle queues 024 and 0A5.
+  task automatic test_closing_idle();
+    int busy[2];
+
+    busy = '{'h013, 'h113};
+    foreach (busy[i]) begin
+      init_queue(busy[i], 1024, 0);
+      rings[busy[i]].auto_complete = 0;
+      for (int k = 0; k < 560; k++)
+        post(busy[i], 1);
+      kick(busy[i]);
+    end
+    foreach (busy[i])
+      wait_delivered(busy[i], 560);
+    wait_quiet(300);
+
+    wb_done_latency_min = 2;
+    wb_done_latency_max = 10;
+    close_beside_traffic(busy, '{'h023, 'h024}, 800, 3, 6, 0);
+
+    wb_done_latency_min = 100;
+    wb_done_latency_max = 200;
+    close_beside_traffic(busy, '{'h024, 'h0A5}, 320, 0, 0, 1);
+    wb_done_latency_min = 6;
+    wb_done_latency_max = 20;
   endtask
 
   // prefetch streams
@@ -1762,6 +1894,7 @@
     reg_write(REG_MERGE, MERGE_RESET);
     test_enable_refresh();
     test_closing_event_read();
+    test_enable_after_store();
   endtask
 
   // Two queues set up by INIT, so with ENABLE cached, close single runs
@@ -1887,6 +2020,98 @@
     wait_quiet(200);
     if (count_notifications - notes != 4)
       fail($sformatf("%0d notifications for four runs on queues 4C0 to 4C3", count_notifications - notes));
+  endtask
+
+  // Two runs of a queue set up by INIT are notified on the cached ENABLE
+  // while the driver holds DISABLE. The first run's refresh read is held
+  // until the second run's CPL_ADVANCE has read the cached ENABLE, and is
+  // then answered DISABLE, which is stored. The driver goes back to ENABLE
+  // before the second run's write-done, which comes 400 cycles after its
+  // used write, so its refresh read returns ENABLE while the context holds
+  // DISABLE. That ENABLE must be stored too, and READ must return it.
+  task automatic test_enable_after_store();
+    bit [127:0] data;
+    bit [1:0] status;
+    bit [17:0] disable_word;
+    bit [17:0] enable_word;
+    int qid;
+    int reads;
+    int writes;
+    longint stored;
+    longint limit;
+
+    qid = 'h4D3;
+    disable_word = event_word(EV_DISABLE, 1, 7);
+    enable_word = event_word(EV_ENABLE, 1, 9);
+    init_queue(qid, 64, 0);
+    rings[qid].auto_complete = 0;
+    rings[qid].kick_on_refusal = 0;
+    model.set_driver_event(qid, disable_word);
+    post(qid, 1);
+    post(qid, 1);
+    kick(qid);
+    wait_delivered(qid, 2);
+    wait_quiet(300);
+
+    // first run, its refresh read held
+    dma.event_held[qid] = 1;
+    reads = count_event_reads;
+    complete_chains(qid, 1, '1);
+    limit = core_cycle + 2000;
+    while (count_event_reads == reads) begin
+      @(posedge core_clk);
+      if (core_cycle > limit)
+        fail("queue 4D3: the run notified on the cached ENABLE sent no EVENT read");
+    end
+
+    // second run, its write-done late
+    writes = count_used_writes;
+    wb_done_latency_min = 400;
+    wb_done_latency_max = 400;
+    complete_chains(qid, 1, '1);
+    limit = core_cycle + 2000;
+    while (count_used_writes == writes) begin
+      @(posedge core_clk);
+      if (core_cycle > limit)
+        fail("queue 4D3: the second run wrote no used descriptor");
+    end
+    wb_done_latency_min = 6;
+    wb_done_latency_max = 20;
+
+    // DISABLE read and stored, then the driver back at ENABLE
+    dma.event_held.delete(qid);
+    limit = core_cycle + 2000;
+    while (!model.get(qid).reads[0].answered) begin
+      @(posedge core_clk);
+      if (core_cycle > limit)
+        fail("queue 4D3: the first EVENT read was never answered");
+    end
+    stored = core_cycle;
+    cycles(50);
+    do_op(OP_READ, qid, '0, data, status);
+    if (data[49:32] != disable_word)
+      fail($sformatf("queue 4D3: READ returns event fields %h %0d cycles after an EVENT read returned %h", data[49:32], core_cycle - stored, disable_word));
+    if (rings[qid].reclaimed != 1)
+      fail("queue 4D3: the second run's write-done came before the driver went back to ENABLE");
+    model.set_driver_event(qid, enable_word);
+
+    // refresh read of the second run
+    limit = core_cycle + 2000;
+    while (count_event_reads - reads < 2 || !model.get(qid).reads[1].answered) begin
+      @(posedge core_clk);
+      if (core_cycle > limit)
+        fail($sformatf("queue 4D3: %0d EVENT reads after two runs notified on the cached ENABLE, or the second unanswered; expected 2",
+                       count_event_reads - reads));
+    end
+    stored = core_cycle;
+    cycles(300);
+    do_op(OP_READ, qid, '0, data, status);
+    $display("queue 4D3: EVENT reads returned %h then %h; READ %0d cycles after the second returns %h",
+             disable_word, enable_word, core_cycle - stored, data[49:32]);
+    if (data[49:32] != enable_word)
+      fail($sformatf("queue 4D3: READ returns event fields %h %0d cycles after the last EVENT read returned %h, which was not stored over the %h stored before it",
+                     data[49:32], core_cycle - stored, enable_word, disable_word));
+    wait_quiet(200);
   endtask
 
   // registers
