@@ -12,7 +12,7 @@ test:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
-ci: test ci-flow floorplan-check-shifted floorplan-check-oversized early
+ci: test ci-flow floorplan-check-target floorplan-check-shifted floorplan-check-oversized early
 
 early: build/flow/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_place.odb --out build/signoff/early

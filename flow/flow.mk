@@ -16,7 +16,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 flow_openroad = FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_VT='$(FLOW_VT)' QT_QPA_PLATFORM=offscreen \
     openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan scan pdn place ci-flow flow-timing floorplan-check floorplan-check-shifted floorplan-check-oversized
+.PHONY: synth floorplan scan pdn place ci-flow flow-timing floorplan-check floorplan-check-target floorplan-check-shifted floorplan-check-oversized
 
 # synthesis
 synth: $(FLOW_BUILD)/1_synth.v
@@ -81,22 +81,40 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl flow/libraries
 	cp $(FLOW_BUILD)/3_global.odb $@
 
 FLOW_CHECK_DB ?= 3_place.odb
-floorplan-check: $(FLOW_BUILD)/$(FLOW_CHECK_DB)
-	FLOW_DB=$(FLOW_CHECK_DB) $(flow_openroad) scripts/check_floorplan.tcl
+FLOW_CHECK_LOG = $(FLOW_BUILD)/floorplan_check_$(basename $(FLOW_CHECK_DB)).log
 
-# The shifted macro moves u_way1 by 12 nm, off its M4 tracks. The check must fail, and on
-# that item, not on a crash or another item.
+# The design misses the starting utilization target in the outline fixed at the RTL freeze.
+# That item alone may fail, and only while signoff/pending lists it.
+floorplan-check: $(FLOW_BUILD)/$(FLOW_CHECK_DB)
+	FLOW_DB=$(FLOW_CHECK_DB) $(flow_openroad) scripts/check_floorplan.tcl > $(FLOW_CHECK_LOG) 2>&1 \
+	    || { grep -q "check_floorplan: 1 failed" $(FLOW_CHECK_LOG) \
+	         && grep -q "^FAIL  starting utilization" $(FLOW_CHECK_LOG) \
+	         && grep -q "^floorplan-utilization " signoff/pending; } \
+	    || { cat $(FLOW_CHECK_LOG); exit 1; }
+	cat $(FLOW_CHECK_LOG)
+	if grep -q "^FAIL" $(FLOW_CHECK_LOG); then echo "floorplan check: starting utilization missed, listed in signoff/pending"; fi
+
+# With the core raised to the target utilization, every item must pass.
+floorplan-check-target: $(FLOW_BUILD)/$(FLOW_CHECK_DB)
+	FLOW_DB=$(FLOW_CHECK_DB) FLOW_CASE=tests/cases/core_at_target.tcl $(flow_openroad) \
+	    scripts/check_floorplan.tcl > $(FLOW_BUILD)/floorplan_check_target.log 2>&1 \
+	    || { cat $(FLOW_BUILD)/floorplan_check_target.log; exit 1; }
+	grep "ok    starting utilization 53.0%" $(FLOW_BUILD)/floorplan_check_target.log
+
+# The shifted macro moves u_way1 by 12 nm, off its M4 tracks, in the core at the target
+# utilization. The check must fail, and on that item, not on a crash or another item.
 floorplan-check-shifted: $(FLOW_BUILD)/$(FLOW_CHECK_DB)
-	FLOW_DB=$(FLOW_CHECK_DB) FLOW_CASE=tests/cases/shifted_macro.tcl $(flow_openroad) \
-	    scripts/check_floorplan.tcl > $(FLOW_BUILD)/floorplan_check_shifted.log 2>&1; test $$? -ne 0
+	FLOW_DB=$(FLOW_CHECK_DB) FLOW_CASE="tests/cases/core_at_target.tcl tests/cases/shifted_macro.tcl" \
+	    $(flow_openroad) scripts/check_floorplan.tcl > $(FLOW_BUILD)/floorplan_check_shifted.log 2>&1; test $$? -ne 0
 	grep "FAIL  u_way1.u_ram signal pins on M4 tracks" $(FLOW_BUILD)/floorplan_check_shifted.log
 	grep "check_floorplan: 1 failed" $(FLOW_BUILD)/floorplan_check_shifted.log
 
-# The oversized core is 20 um taller. The check must fail on the starting utilization alone.
+# The oversized core is 20 um taller, below the target. The check must fail on the
+# starting utilization alone.
 floorplan-check-oversized: $(FLOW_BUILD)/$(FLOW_CHECK_DB)
 	FLOW_DB=$(FLOW_CHECK_DB) FLOW_CASE=tests/cases/oversized_core.tcl $(flow_openroad) \
 	    scripts/check_floorplan.tcl > $(FLOW_BUILD)/floorplan_check_oversized.log 2>&1; test $$? -ne 0
-	grep "FAIL  starting utilization" $(FLOW_BUILD)/floorplan_check_oversized.log
+	grep "FAIL  starting utilization 4" $(FLOW_BUILD)/floorplan_check_oversized.log
 	grep "check_floorplan: 1 failed" $(FLOW_BUILD)/floorplan_check_oversized.log
 
 # Stages after placement run on eight threads. Repair and routing depend on the thread

@@ -6,9 +6,11 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
-# A test case edits the loaded database before the checks, for example to shift a macro.
-if {[info exists ::env(FLOW_CASE)] && $::env(FLOW_CASE) ne ""} {
-    source $::env(FLOW_CASE)
+# Test cases edit the loaded database before the checks, for example to shift a macro.
+if {[info exists ::env(FLOW_CASE)]} {
+    foreach case $::env(FLOW_CASE) {
+        source $case
+    }
 }
 
 set failures 0
@@ -85,11 +87,9 @@ foreach inst [[[$start getChip] getBlock] getInsts] {
     set start_area [expr {$start_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100 * $start_area / $core_area}]
-# The outline is fixed at the RTL freeze, so RTL changes after it can only raise the
-# utilization, and only a die larger than the target asks for fails.
-result [expr {$utilization >= $utilization_target - $utilization_tolerance}] \
-    [format "starting utilization %.1f%% (at least %.0f%%, target %.0f%%)" $utilization \
-        [expr {$utilization_target - $utilization_tolerance}] $utilization_target]
+result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "starting utilization %.1f%% (target %.0f%% within %.0f%%)" $utilization \
+        $utilization_target $utilization_tolerance]
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
