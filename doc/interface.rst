@@ -1019,8 +1019,13 @@ A run whose cached fields ask for a notification is notified on its own
 write-done, even when its queue holds an entry, and the entry goes on.
 
 The value read is also written into the context's event fields with an
-EVENT_STORE, unless both it and the cached fields are ENABLE. A decision
-waits until the previous store has been issued, so no store is dropped.
+EVENT_STORE, unless both it and the cached fields are ENABLE. The cached
+fields are those that the run's CPL_ADVANCE read. An EVENT_STORE of the
+queue issued after that CPL_ADVANCE makes them out of date, so the value
+read is then stored whatever it is. An entry that the queue already held
+when such a store was issued takes the stored value as its cached fields
+instead. A decision waits until the previous store has been issued, so
+no store is dropped.
 A READ can still return event fields older than the last EVENT response
 while its store is on the way.
 
@@ -1053,18 +1058,17 @@ Closing a queue
 ---------------
 
 An INIT or INVALIDATE is answered RETRY while a completion of the queue
-that was transferred on ``fe_cpl_`` before the request is still in the
-block. A completion leaves the block once the write-done of its used
-write has been transferred and the EVENT read, EVENT_STORE and
-notification that its run leads to have finished. Once either request
-is answered OK, no used write, CPL_ADVANCE, EVENT request, EVENT_STORE or
-notification of those completions follows. RETRY can also come, more
-conservatively, while ``fe_cpl_ready`` is low, while a run of another
-queue with the same ``qid[3:0]`` is between its staging write and its
-CPL_ADVANCE, and while a completion operation of the queue waits for the
-queue's fill. A run notified on its cached fields keeps its queue busy
-for about one EVENT round trip (see Notification). The front end repeats
-the request, which is answered OK once none of these holds.
+is still in the block. A completion leaves the block once the write-done
+of its used write has been transferred and the EVENT read, EVENT_STORE
+and notification that its run leads to have finished. Once either
+request is answered OK, no used write, CPL_ADVANCE, EVENT request,
+EVENT_STORE or notification of the queue's earlier completions follows.
+RETRY also comes while a completion operation of the queue waits for the
+queue's fill, and a run notified on its cached fields keeps its queue
+busy for about one EVENT round trip (see Notification). Only the queue's
+own completions count, so traffic of other queues never delays the
+answer. The front end repeats the request, which is answered OK once
+none of these holds.
 
 An INVALIDATE that writes the context back, whether answered OK or RETRY,
 is answered only after its EVICT has been transferred on ``dma_ctx_req_``,

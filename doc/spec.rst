@@ -31,7 +31,7 @@ Units
      - Module
      - Memories
      - Cells (plan)
-     - Cells (run 11)
+     - Cells (run 20)
    * - Front-end ports and skid buffers
      - ``qcc_fe_port``
      -
@@ -41,12 +41,12 @@ Units
      - ``qcc_arbiter``
      -
      - 1,000
-     - 1,447
+     - 1,455
    * - Lookup pipeline, tag compare, way select, forwarding
      - ``qcc_lookup``
      - tag, way 0 to 3
      - 6,000
-     - 8,402 with context arithmetic
+     - 8,880 with context arithmetic
    * - Context arithmetic (wrap-aware)
      - ``qcc_ctx_update``
      -
@@ -56,32 +56,32 @@ Units
      - ``qcc_miss``
      -
      - 4,000
-     - 9,928
+     - 9,997
    * - Prefetch streams, descriptor banks, write buffer
      - ``qcc_prefetch``
      - desc 0 and 1
      - 12,500
-     - 22,599
+     - 22,638
    * - Completion runs, staging, used-descriptor stream
      - ``qcc_writeback``
      - cpl
      - 5,500
-     - 7,576
+     - 13,022
    * - Event suppression and MSI-X request
      - ``qcc_notify``
      -
      - 1,000
-     - 7,944
+     - 9,263
    * - AXI4-Lite registers and counters
      - ``qcc_regs``
      -
      - 4,000
-     - 2,859
+     - 2,875
    * - March BIST, TAP, SRAM wrappers
      - ``qcc_mbist``, ``qcc_tap``, ``qcc_sram_*``
      -
      - 5,000
-     - 3,694
+     - 3,661
    * - Clock gates, synchronizers, reset synchronizers
      - ``qcc_clock_gate``, ``qcc_sync``, ``qcc_reset_sync``
      -
@@ -93,11 +93,13 @@ Units
      - 10,000
      - see below
 
-The run 11 column comes from a synthesis that keeps each unit's hierarchy
-(``make unit-size``) of the RTL at the closure changes, and adds up to
-68,482 cells. The flat synthesis that the flow places merges logic
-across the units and gives 58,350 cells for the same RTL, so the column
-gives each unit's share rather than its placed count.
+The run 20 column comes from a synthesis that keeps each unit's hierarchy
+(``make unit-size``) of the RTL that run 20 laid out, and adds up to
+75,825 cells. The flat synthesis that the flow places merges logic
+across the units and gives 65,453 cells for the same RTL, so the column
+gives each unit's share rather than its placed count. The queue IDs of
+the staged runs (see Prefetch) take about 4,000 of
+the write-back unit's cells.
 
 The plan expected about 50,000 placed instances, with the flow line
 counting about five hold buffers on each of the 943 macro inputs, one
@@ -353,12 +355,21 @@ an INVALIDATE.
 
 Completion work is handled the same way. In S2 the write-back and
 notification units compare the queue against every place where its work
-waits (the pin registers, the merge stage, the open runs, the staging
-write, the operation register, the pending write-dones, the event
-entries and the store register) and register the result for S3. INIT and
-INVALIDATE are answered RETRY while it is set. The staging macro cannot
-be searched, so staged runs are counted per ``qid[3:0]`` until their
-CPL_ADVANCE result has moved on. An INVALIDATE that writes back holds its
+waits and register the result for S3. INIT and INVALIDATE are answered
+RETRY while it is set. The places are the pin register's two entries, the
+merge stage, the open runs, the staging write, the staged runs, the
+read-back FIFO, the operation register, the CPL_ADVANCE operations out at
+the core, the result register, the decision stages, the pending
+write-dones, the event entries and the store register. Each compare is by
+the whole queue ID, so another queue's traffic never holds a close. The
+staging macro cannot be searched, so the queue ID of each staged run is
+also kept in flops beside it, 128 entries of 12 bits with a clock gate
+each, from the staging write until the run is read back. That costs about
+1,700 flops and a 12-bit compare per entry. Counting the staged runs per
+``qid[3:0]`` was cheaper, but it refused a close for as long as any queue
+with the same low bits kept completing. The CPL_ADVANCE operations out at
+the core are held in a table with one entry per credit, since results can
+return out of order behind a fill. An INVALIDATE that writes back holds its
 response in a register until its EVICT has been transferred, so an OK
 means that the context has left the block.
 
@@ -585,6 +596,17 @@ run. Once the driver asks for no notification, at most one more run is
 notified on the old value while entries are free. A value that is ENABLE,
 like the cached flags it would replace, is not stored, so these reads
 cost no operation slots.
+
+The skip compares against the flags that the run's CPL_ADVANCE read, and
+a store of an earlier decision can land after that CPL_ADVANCE. For
+example, a DISABLE stored for one run while the next run waits for its
+write-done leaves the next run holding a cached ENABLE that the context no
+longer has, and skipping its ENABLE would leave DISABLE in the context. So
+every store that is issued marks the runs of its queue whose CPL_ADVANCE
+has already gone, wherever they wait (out at the core, in the result
+register, in the decision stages or among the pending write-dones), and a
+marked run always stores its value. An entry that is open when the store
+is issued takes the stored value as its cached flags.
 
 The value goes to a one-entry register in front of the write-back unit's
 operation source. An entry decides only while that register is empty, so
