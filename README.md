@@ -72,7 +72,7 @@ Every figure in the table comes from run 19 (flow of `629c579`, RTL of `beaad9b`
 | Layers | signals M1 to M7, M8 and M9 for power | no signal wire above M7; router 0 violations, DRC clean | floorplan check and sign-off routing on run 19 |
 | Size | about 50,000 placed instances (plan), corrected to the measured count | 61,252 cells after synthesis, 65,433 after the clock tree, 68,548 after hold repair and global route; 64,782 cells and 9,881 um2 in sign-off's count | runs/ run 19 |
 | Throughput | one operation every 2 cycles, one descriptor a cycle | `op_cycles` 2.0, `desc_cycles` 1.0 with a completion for every descriptor, `aligned_desc_cycles` 1.0 | bench, `+test=workload` and `+test=prefetch`, sign-off run on run 19 |
-| Hit latency | at most 6 cycles at the pins | 5 and 6 | bench, `+test=hits`, sign-off run on run 19 |
+| Hit latency | at most 6 cycles at the pins | 5 and 6; 9 or 10 for an INVALIDATE that writes back (answered after its EVICT) | bench, `+test=hits`, sign-off run on run 19; the INVALIDATE figure from a `+test=misses` run at acdebe6 that printed the response time of four such requests, two in each issue phase, with `dma_ctx_req_ready` high |
 | MBIST | under 50,000 cycles on the routed netlist | 5,595 core cycles on the routed netlist, all eight macros; through the TAP, done seen after 5,238 cycles, one stuck bit in a macro of each type reported | sign-off gatesim `test=bist` and `make test-dft` on run 19 |
 | Scan | 16 chains, lengths within 2% | 16 chains of 776 to 778 flops (0.26%), 10 lockup latches, shift clean through the routed netlist; one launch-on-capture pattern matches the synthesized netlist, which the proof against the RTL pairs register by register | `make checks` and `make test-dft` on run 19 |
 | IR drop | 3% at 1.25 times the workload's power | 2.25% (15.7 mV) on VDD, 1.50% on VSS, at the workload power of 45.84 mW, against 2.4% | sign-off run on run 19 |
