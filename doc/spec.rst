@@ -290,10 +290,11 @@ Three Murphi models are checked with rumur (``make model``). The first is
 the FILL and EVICT exchange with the DMA engine. The second is the
 pipeline with its forwarding, victim choice, parking and replay. The third
 is the notification path from the write-back unit's operation source to
-the event entries and back through EVENT_STORE, with the store wait and
-the refresh read. Each runs at the smallest size where requests collide,
-and checks ownership, data, order, deadlock and, in the third, that a
-stale cached ENABLE is read again. The Protocol models document gives
+the event entries and back through EVENT_STORE, with the store wait, the
+refresh read and the store marks. Each runs at the smallest size where
+requests collide, and checks ownership, data, order, deadlock and, in the
+third, that a stale cached ENABLE is read again and that the last value
+read ends up in the context. The Protocol models document gives
 their findings, the rules they forced, what they leave out, their run
 times and the counterexamples, each with the bench test that stands
 for it.

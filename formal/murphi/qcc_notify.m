@@ -31,6 +31,14 @@ const
 
   REFRESH_READ: true;
 
+  -- merged decisions only. true: a store taken into the source register
+  -- marks the runs of its queue whose CPL_ADVANCE went before it, and such
+  -- a run never skips its store; an open entry of the queue takes the
+  -- stored value as its cached flags. false: every run keeps the flags its
+  -- CPL_ADVANCE read (the design before the store marks)
+
+  STORE_MARKS: true;
+
 type
   Queue: 0..QUEUES-1;
   Entry: 0..ENTRIES-1;
@@ -68,6 +76,7 @@ var
 
   runQueue: array [Run] of Queue;
   runCachedNotify: array [Run] of boolean;
+  runStored: array [Run] of boolean;
   decided: RunSet;
 
   -- cached event flags, true when they ask for a notification
@@ -79,6 +88,9 @@ var
   -- free. The other queues' reads return any value.
   driverNotify: boolean;
   staleSeen: boolean;
+
+  -- the last value read for queue 0, or its cached flags before any read
+  lastRead: boolean;
 
   storeValid: boolean;
   storeQueue: Queue;
@@ -157,6 +169,7 @@ begin
   for r: Run do
     undefine runQueue[r];
     undefine runCachedNotify[r];
+    runStored[r] := false;
     decided[r] := false;
   end;
   storeValid := false;
@@ -176,6 +189,7 @@ begin
   for q: Queue do
     cached[q] := false;
   end;
+  lastRead := false;
   driverNotify := false;
   staleSeen := false;
 end;
@@ -220,6 +234,18 @@ begin
   opStore := true;
   opQueue := storeQueue;
   opNotify := storeNotify;
+  if MERGED_DECISIONS & STORE_MARKS then
+    for r: Run do
+      if r >= paired & r < issued & runQueue[r] = storeQueue then
+        runStored[r] := true;
+      end;
+    end;
+    for e: Entry do
+      if entry[e].state != FREE & entry[e].queue = storeQueue then
+        entry[e].enabled := storeNotify;
+      end;
+    end;
+  end;
   storeValid := false;
   undefine storeQueue;
   undefine storeNotify;
@@ -310,7 +336,7 @@ begin
         e := FirstFree();
         entry[e].state := WAIT;
         entry[e].queue := q;
-        entry[e].enabled := true;
+        entry[e].enabled := !runStored[r];
       end;
     end;
   elsif EntryOf(q) then
@@ -330,6 +356,7 @@ begin
   else
     Decide(r);
   end;
+  runStored[r] := false;
 end;
 
 -- EVENT request and response
@@ -352,6 +379,9 @@ ruleset e: Entry do
     begin
       entry[e].notify := value;
       entry[e].state := READY;
+      if entry[e].queue = 0 then
+        lastRead := value;
+      end;
     end;
   end;
 
@@ -462,6 +492,15 @@ cover "decision while a store waits"
 invariant "a stale ENABLE is read again"
   (staleSeen & !EntryOf(0) & !(storeValid & storeQueue = 0) & !(opStore & opQueue = 0))
   -> !cached[0];
+
+-- Once queue 0's entry and stores are gone, its cached flags hold the last
+-- value read (Interface, Event reads).
+invariant "the last value read is cached"
+  (!EntryOf(0) & !(storeValid & storeQueue = 0) & !(opStore & opQueue = 0))
+  -> cached[0] = lastRead;
+
+cover "store marks a run out at the core"
+  !MERGED_DECISIONS | exists r: Run do runStored[r] end;
 
 cover "refresh read while the driver asks for no notification"
   !MERGED_DECISIONS | exists e: Entry do

@@ -91,8 +91,10 @@ if [ "${1:-}" = --counterexamples ]; then
     "MERGED_DECISIONS: false" "CREDITS: 2"
   check notify_no_refresh_read qcc_notify.m "a stale ENABLE is read again" \
     "REFRESH_READ: false"
-  check notify_store_replaced qcc_notify.m "a stale ENABLE is read again" \
+  check notify_store_replaced qcc_notify.m "the last value read is cached" \
     "STORE_WAITS: false"
+  check notify_no_store_marks qcc_notify.m "the last value read is cached" \
+    "STORE_MARKS: false"
 else
   check qcc_dma qcc_dma.m pass
   check qcc_pipeline qcc_pipeline.m pass
