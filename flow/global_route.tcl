@@ -28,6 +28,20 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG*}
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
+# clock-tree rules
+# The tree builder gives its nets double-spacing rules. With them, incremental global route
+# in run 21's first repair round stopped on an edge usage of 65534 (GRT-0228), an unsigned
+# underflow in the router's cost of such nets rather than congestion, so the rules are
+# taken off before the first route.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "qcc global route: clock-tree rules taken off $ndr_nets nets"
+
 # global route
 # An overflow stops the stage here with the congestion report, since detailed routing
 # would not converge on it.
