@@ -966,6 +966,7 @@
     test_closing_work();
     test_closing_beside_runs();
     test_closing_idle();
+    test_closing_staged();
   endtask
 
   // INIT and INVALIDATE of a queue whose completion work is still inside the
@@ -1234,6 +1235,99 @@
     close_beside_traffic(busy, '{'h024, 'h0A5}, 320, 0, 0, 1);
     wb_done_latency_min = 6;
     wb_done_latency_max = 20;
+  endtask
+
+  // INIT to the even entries of the list and INVALIDATE to the odd ones, all
+  // sent at once, each answered as expected
+  task automatic close_queues(input int queues[$], input bit [39:0] argument, input bit [1:0] expected, input string when);
+    bit [7:0] tags[$];
+    bit [3:0] code;
+    foreach (queues[i]) begin
+      code = (i % 2 == 0) ? OP_INIT : OP_INVALIDATE;
+      tags.push_back(fe.send(code, 12'(queues[i]), argument, 0));
+    end
+    wait_answers();
+    foreach (queues[i]) begin
+      if (fe.answer_status[tags[i]] != expected)
+        fail($sformatf("%s of queue %h answered %0d %s", (i % 2 == 0) ? "INIT" : "INVALIDATE", 12'(queues[i]),
+                       fe.answer_status[tags[i]], when));
+      if (i % 2 == 0 && fe.answer_status[tags[i]] == ST_OK)
+        rings[queues[i]] = new(12'(queues[i]), int'(argument[15:0]), 16'h8000);
+    end
+  endtask
+
+  // One completion on each of 150 queues without in_order, one run each,
+  // while dma_wb_ready is held low. The runs fill the staging macro, the
+  // four CPL_ADVANCE credits and every register on the way, so each queue
+  // whose completion was taken waits in a different place, and each must be
+  // refused. Once the runs have drained, each must be answered OK at once.
+  task automatic test_closing_staged();
+    int queues[$];
+    int taken[$];
+    bit [7:0] tags[$];
+    bit [39:0] argument;
+    longint started;
+    longint limit;
+    int low;
+
+    started = core_cycle;
+    argument = {23'd0, 1'b0, 16'd16};
+    for (int i = 0; i < 150; i++)
+      queues.push_back('h600 + i);
+
+    // INIT all at once, then one chain each, with short polls
+    foreach (queues[i]) begin
+      rings[queues[i]] = new(12'(queues[i]), 16, 16'h8000);
+      rings[queues[i]].auto_complete = 0;
+      rings[queues[i]].kick_on_refusal = 0;
+      tags.push_back(fe.send(OP_INIT, 12'(queues[i]), argument, 0));
+    end
+    wait_answers();
+    foreach (tags[i])
+      if (fe.answer_status[tags[i]] != ST_OK)
+        fail($sformatf("INIT of new queue %h answered %0d", 12'(queues[i]), fe.answer_status[tags[i]]));
+    reg_write(REG_PREFETCH, {8'h00, 8'd8, 8'h00, 8'd8});
+    foreach (queues[i]) begin
+      post(queues[i], 1);
+      kick(queues[i]);
+    end
+    foreach (queues[i])
+      wait_delivered(queues[i], 1);
+    wait_quiet(300);
+    reg_write(REG_PREFETCH, PREFETCH_RESET);
+    $display("closing staged runs: %0d queues set up in %0d cycles", queues.size(), core_cycle - started);
+
+    // completions with dma_wb_ready low
+    started = core_cycle;
+    wb_ready_percent = 0;
+    foreach (queues[i])
+      complete_chains(queues[i], 1, '1);
+    low = 0;
+    limit = core_cycle + 5000;
+    while (low < 400) begin
+      @(posedge core_clk);
+      low = fe_cpl_ready ? 0 : low + 1;
+      if (core_cycle > limit)
+        fail("fe_cpl_ready never stayed low for 400 cycles with dma_wb_ready held low");
+    end
+    if (fe.completions.size() == 0)
+      fail($sformatf("all %0d completions were taken with dma_wb_ready held low, so the block may not be full", queues.size()));
+    foreach (queues[i])
+      if (model.get(queues[i]).completions.size() > 0)
+        taken.push_back(queues[i]);
+    $display("closing staged runs: %0d of %0d completions taken with dma_wb_ready low", taken.size(), queues.size());
+    if (taken.size() < 132)
+      fail($sformatf("only %0d completions taken with dma_wb_ready low, fewer than the 128 staged runs and 4 credits", taken.size()));
+
+    close_queues(taken, argument, ST_RETRY, "while its completion waited inside with dma_wb_ready low");
+
+    // drain, then each queue is idle
+    wb_ready_percent = 100;
+    wait_quiet(600);
+    model.check_settled(1);
+    close_queues(taken, argument, ST_OK, "after every run had drained and the ports were quiet");
+    wait_quiet(100);
+    $display("closing staged runs: filled, refused, drained and closed in %0d cycles", core_cycle - started);
   endtask
 
   // prefetch streams
@@ -2029,18 +2123,18 @@
   // before the second run's write-done, which comes 400 cycles after its
   // used write, so its refresh read returns ENABLE while the context holds
   // DISABLE. That ENABLE must be stored too, and READ must return it.
-  task automatic test_enable_after_store();
+  // With behind set, that many single runs of the helper queue are written
+  // after the store, and wait for their write-dones behind the second run.
+  // second_write returns the number of used writes up to the second run's.
+  task automatic enable_after_store(input int qid, input int helper, input int behind, output int second_write);
     bit [127:0] data;
     bit [1:0] status;
     bit [17:0] disable_word;
     bit [17:0] enable_word;
-    int qid;
-    int reads;
     int writes;
     longint stored;
     longint limit;
 
-    qid = 'h4D3;
     disable_word = event_word(EV_DISABLE, 1, 7);
     enable_word = event_word(EV_ENABLE, 1, 9);
     init_queue(qid, 64, 0);
@@ -2055,13 +2149,12 @@
 
     // first run, its refresh read held
     dma.event_held[qid] = 1;
-    reads = count_event_reads;
     complete_chains(qid, 1, '1);
     limit = core_cycle + 2000;
-    while (count_event_reads == reads) begin
+    while (model.get(qid).reads.size() == 0) begin
       @(posedge core_clk);
       if (core_cycle > limit)
-        fail("queue 4D3: the run notified on the cached ENABLE sent no EVENT read");
+        fail($sformatf("queue %h: the run notified on the cached ENABLE sent no EVENT read", 12'(qid)));
     end
 
     // second run, its write-done late
@@ -2073,8 +2166,9 @@
     while (count_used_writes == writes) begin
       @(posedge core_clk);
       if (core_cycle > limit)
-        fail("queue 4D3: the second run wrote no used descriptor");
+        fail($sformatf("queue %h: the second run wrote no used descriptor", 12'(qid)));
     end
+    second_write = count_used_writes;
     wb_done_latency_min = 6;
     wb_done_latency_max = 20;
 
@@ -2084,34 +2178,90 @@
     while (!model.get(qid).reads[0].answered) begin
       @(posedge core_clk);
       if (core_cycle > limit)
-        fail("queue 4D3: the first EVENT read was never answered");
+        fail($sformatf("queue %h: the first EVENT read was never answered", 12'(qid)));
     end
     stored = core_cycle;
     cycles(50);
     do_op(OP_READ, qid, '0, data, status);
     if (data[49:32] != disable_word)
-      fail($sformatf("queue 4D3: READ returns event fields %h %0d cycles after an EVENT read returned %h", data[49:32], core_cycle - stored, disable_word));
+      fail($sformatf("queue %h: READ returns event fields %h %0d cycles after an EVENT read returned %h",
+                     12'(qid), data[49:32], core_cycle - stored, disable_word));
+
+    // runs of the helper queue behind the second run
+    writes = count_used_writes;
+    complete_chains(helper, behind, '1);
+    limit = core_cycle + 2000;
+    while (count_used_writes - writes < behind) begin
+      @(posedge core_clk);
+      if (core_cycle > limit)
+        fail($sformatf("queue %h: %0d of %0d runs written behind the second run of queue %h",
+                       12'(helper), count_used_writes - writes, behind, 12'(qid)));
+    end
     if (rings[qid].reclaimed != 1)
-      fail("queue 4D3: the second run's write-done came before the driver went back to ENABLE");
+      fail($sformatf("queue %h: the second run's write-done came before the driver went back to ENABLE", 12'(qid)));
     model.set_driver_event(qid, enable_word);
 
     // refresh read of the second run
     limit = core_cycle + 2000;
-    while (count_event_reads - reads < 2 || !model.get(qid).reads[1].answered) begin
+    while (model.get(qid).reads.size() < 2 || !model.get(qid).reads[1].answered) begin
       @(posedge core_clk);
       if (core_cycle > limit)
-        fail($sformatf("queue 4D3: %0d EVENT reads after two runs notified on the cached ENABLE, or the second unanswered; expected 2",
-                       count_event_reads - reads));
+        fail($sformatf("queue %h: %0d EVENT reads after two runs notified on the cached ENABLE, or the second unanswered; expected 2",
+                       12'(qid), model.get(qid).reads.size()));
     end
     stored = core_cycle;
     cycles(300);
     do_op(OP_READ, qid, '0, data, status);
-    $display("queue 4D3: EVENT reads returned %h then %h; READ %0d cycles after the second returns %h",
-             disable_word, enable_word, core_cycle - stored, data[49:32]);
+    $display("queue %h: EVENT reads returned %h then %h with %0d runs behind the second; READ %0d cycles after the second returns %h",
+             12'(qid), disable_word, enable_word, behind, core_cycle - stored, data[49:32]);
     if (data[49:32] != enable_word)
-      fail($sformatf("queue 4D3: READ returns event fields %h %0d cycles after the last EVENT read returned %h, which was not stored over the %h stored before it",
-                     data[49:32], core_cycle - stored, enable_word, disable_word));
+      fail($sformatf("queue %h: READ returns event fields %h %0d cycles after the last EVENT read returned %h, which was not stored over the %h stored before it",
+                     12'(qid), data[49:32], core_cycle - stored, enable_word, disable_word));
     wait_quiet(200);
+  endtask
+
+  // The pass alone, then twice more on fresh queues with six runs of queue
+  // 4E0 behind the second run. Single runs of 4E0 between those two passes
+  // put the second runs four used writes apart modulo the eight write-dones
+  // the block holds, so that each half of that buffer has one.
+  task automatic test_enable_after_store();
+    int helper;
+    int first;
+    int second;
+    int shift;
+    int used;
+    longint started;
+
+    enable_after_store('h4D3, 0, 0, first);
+
+    started = core_cycle;
+    helper = 'h4E0;
+    init_queue(helper, 128, 0);
+    rings[helper].auto_complete = 0;
+    for (int i = 0; i < 110; i++)
+      post(helper, 1);
+    kick(helper);
+    wait_delivered(helper, 110);
+    wait_quiet(300);
+
+    // The second run takes each of the eight places of the write-done buffer once.
+    enable_after_store('h4D4, helper, 6, first);
+    used = 6;
+    for (int k = 1; k < 8; k++) begin
+      shift = (k - (count_used_writes + 2 - first) % 8 + 8) % 8;
+      complete_chains(helper, shift, '1);
+      used += shift;
+      wait_reclaimed(helper, used);
+      wait_quiet(200);
+
+      enable_after_store('h4D4 + k, helper, 6, second);
+      used += 6;
+      if ((second - first) % 8 != k)
+        fail($sformatf("the second runs of queues 4D4 and %h were used writes %0d and %0d, not %0d apart modulo 8",
+                       12'('h4D4 + k), first, second, k));
+    end
+    $display("ENABLE after store behind other runs: the second run at each of 8 buffer places from used write %0d, %0d cycles",
+             first, core_cycle - started);
   endtask
 
   // registers
