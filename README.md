@@ -128,7 +128,7 @@ Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | The test command of CI: `signoff lock`, then `signoff run signoff/qcc.toml --only lock,design,bench,coverage,mutants` |
-| `make ci` | What `.ci/run` calls: `make test`, the flow through global placement with its constraint gate and the floorplan check, the check's two failing cases (a shifted macro and an oversized core), and `signoff run --early` on the placed database |
+| `make ci` | What `.ci/run` calls: `make test`, the flow through global placement with its constraint gate and the floorplan check (whose one failing item, the starting utilization, passes only while `signoff/pending` lists it), the check on a core raised to the 53% target (every item passes), its two failing cases (a shifted macro in that core, and an oversized core), and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, scan-flop swap, power grid and placement, with a timing report per mode in `build/flow/reports/` |
 | `make model` | The Murphi protocol models (outside CI) |
 | `make signoff` | Every stage to GDS (synthesis that keeps every register of the RTL, placement with nets above 64 loads split, scan stitch, clock tree of leaves of at most 20 flops with a clock buffer for each macro, stray flops moved to their nearest leaf or onto a leaf buffer of their own, early gated trees delayed, the chains stitched again by clock leaf with each synchronizer's stages together and each chain's ends on ungated core_clk leaves, global route with a last slew repair, detailed route, the ECO stage of threshold-flavour swaps for port-register clock arrival, slew, setup and hold, fill), the project's own checks and `make test-dft`, then the whole sign-off run; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
