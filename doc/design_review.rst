@@ -464,11 +464,15 @@ row gives the failing case briefly.
        run is notified on the old value. A value read is stored unless
        it and the cached flags are both ENABLE, which keeps the reads
        free of operation slots, and a decision waits for the store
-       register, so no store is dropped.
+       register, so no store is dropped. A run whose CPL_ADVANCE came
+       before a store of its queue always stores, since its cached
+       flags are out of date.
      - ``+test=notify``, DISABLE and DESC drivers after four ENABLE
-       runs, at most one of 16 runs notified (16 of 16 before), and the
-       notification model, whose counterexamples 10 and 11 show a stale
-       ENABLE kept without the refresh read or with a replaced store
+       runs, at most one of 16 runs notified (16 of 16 before), an
+       ENABLE read after an earlier read's DISABLE was stored, and the
+       notification model, whose counterexamples 10 to 12 show a stale
+       ENABLE kept without the refresh read, and the value read lost
+       with a replaced store or without the store marks
    * - V7
      - A merged span of 2N descriptors or more (N the ring size) wraps
        the DESC distance, so a notification the driver waits for is
@@ -486,12 +490,14 @@ row gives the failing case briefly.
      - medium
      - Fixed. INIT and INVALIDATE are answered RETRY while the queue
        has completion work anywhere in the write-back or notification
-       units, and an INVALIDATE that writes back is answered only after
-       its EVICT has been transferred.
+       units, found by its whole queue ID (the staged runs' IDs are kept
+       in flops beside the staging macro), and an INVALIDATE that writes
+       back is answered only after its EVICT has been transferred.
      - ``+test=ring`` (INIT with used writes held, INVALIDATE with
-       write-dones held) and ``+test=misses`` (EVICT before the
-       answer); the model checks in every run that nothing of earlier
-       completions follows an OK
+       write-dones held, idle queues closed at the first try beside
+       other queues' runs, every queue of a full staging FIFO refused)
+       and ``+test=misses`` (EVICT before the answer); the model checks
+       in every run that nothing of earlier completions follows an OK
    * - V9
      - With every stream holding descriptors, the round pick reads one
        bank sixteen times in a row, so the three-entry write buffer
