@@ -4,7 +4,7 @@ set build $::env(FLOW_BUILD)
 set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
 
 source [file join [file dirname [info script]] libraries.tcl]
-read_db $build/6_eco.odb
+read_db $build/6_slew.odb
 set block [ord::get_db_block]
 
 # constraints, for the reports after extraction

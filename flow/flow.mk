@@ -153,7 +153,12 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_global_route.odb flow/route.tcl
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/port_hold.tcl
 	$(route_openroad) -log $(FLOW_BUILD)/6_eco.log flow/eco.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_eco.odb flow/final.tcl
+# Slew ECO: a driver whose routed net is over the kit's slew limit takes a stronger cell,
+# which is placed with every other cell locked, and its nets are routed again.
+$(FLOW_BUILD)/6_slew.odb: $(FLOW_BUILD)/6_eco.odb flow/eco_slew.tcl
+	$(route_openroad) -log $(FLOW_BUILD)/6_slew.log flow/eco_slew.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_slew.odb flow/final.tcl
 	$(backend_openroad) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
 	$(FLOW_MAKE) flow-timing-built FLOW_DB=6_final.odb
 
