@@ -31,7 +31,7 @@ Units
      - Module
      - Memories
      - Cells (plan)
-     - Cells (run 20)
+     - Cells (run 21)
    * - Front-end ports and skid buffers
      - ``qcc_fe_port``
      -
@@ -66,17 +66,17 @@ Units
      - ``qcc_writeback``
      - cpl
      - 5,500
-     - 13,022
+     - 13,138
    * - Event suppression and MSI-X request
      - ``qcc_notify``
      -
      - 1,000
-     - 9,263
+     - 9,317
    * - AXI4-Lite registers and counters
      - ``qcc_regs``
      -
      - 4,000
-     - 2,875
+     - 2,792
    * - March BIST, TAP, SRAM wrappers
      - ``qcc_mbist``, ``qcc_tap``, ``qcc_sram_*``
      -
@@ -94,11 +94,11 @@ Units
      - see below
 
 The run 20 column comes from a synthesis that keeps each unit's hierarchy
-(``make unit-size``) of the RTL that run 20 laid out, and adds up to
-75,825 cells. The flat synthesis that the flow places merges logic
-across the units and gives 65,453 cells for the same RTL, so the column
+(``make unit-size``) of the RTL that run 21 laid out, and adds up to
+75,912 cells. The flat synthesis that the flow places merges logic
+across the units and gives 65,668 cells for the same RTL, so the column
 gives each unit's share rather than its placed count. The queue IDs of
-the staged runs (see Prefetch) take about 4,000 of
+the staged runs (see Prefetch) take about 4,100 of
 the write-back unit's cells.
 
 The plan expected about 50,000 placed instances, with the flow line
@@ -805,7 +805,11 @@ fixes after release 1.3 add 2.4% to the cell and macro area, and at 53.7%
 they gave a die of 374.76 um by 93.69 um (35,111 um2, run 18). The
 floorplan therefore stops the rows at the outline goal, which keeps the
 die at 370.44 um by 92.61 um and raises the starting utilization to
-55.2% (run 19).
+55.2% (run 19). The queue IDs kept beside the staging macro (see
+Prefetch) add about 1,000 um2 of cells more, and run 21 starts at 58.2%.
+The floorplan check still holds the design to the 53% target within 1%,
+so the design misses it, and the miss stands in ``signoff/pending``. At
+53% the die would be about 37,600 um2, past the outline goal.
 
 The plan laid the 256x128 macros on their side, since at 84 um they
 were too tall to stand in an 85 um core. The first synthesis made the

@@ -238,6 +238,32 @@ stages 8, and detailed routing 14 from run 7 on.
      - 0 router; 0 in GDS beyond stock
      - 9,881 after routing
      - 61,252 after synthesis, 68,548 after global route
+   * - 20
+     - ``acdebe6``, empty checkout
+     - global route, stopped in its repair: the new work-query table and
+       store marks hung on the operation register's ready
+     - +36.9 at placement (-1.6 into the event entries), -103.3 before
+       global route repair
+     - -13,384 before global route repair
+     - -28.8 before global route repair
+     - 0
+     - not routed
+     - not routed
+     - 65,453 after synthesis
+   * - 21
+     - ``60e8605``, empty checkout of ``8194252``; from global route on
+       ``cf8eb80`` (clock-tree rules off), from the slew ECO on
+       ``708e3aa``
+     - every stage to GDS and the whole sign-off run: SIGNOFF PASS (electrical failed before the slew ECO stage)
+     - +36.9 at placement, -148.8 before and +0.1 after global route
+       repair, -32.2 after its last slew repair, +2.8 sign-off
+     - -18,377 before global route repair, 0 sign-off
+     - +4.1 after global route, +1.0
+       sign-off (FF)
+     - 0
+     - 0 router; 0 in GDS beyond stock
+     - 11,156 after routing
+     - 65,668 after synthesis, 74,646 after global route
 
 Records:
 
@@ -270,3 +296,6 @@ Records:
 * ``14_frozen_outline.rst``: runs 18 and 19, the outline held to the
   goal fixed at the RTL freeze, the ECO stage's hold and setup rounds,
   the TAP port bounds, and release 1.4.
+* ``15_own_work.rst``: runs 20 and 21, closes judged by the whole queue
+  ID, stores after a run's CPL_ADVANCE, the clock-tree rules taken off
+  before global route, the slew ECO stage and the utilization miss.

@@ -10,16 +10,16 @@ qcc,bench_prefetch_desc_cycles,1
 qcc,bench_prefetch_streams,16
 qcc,bench_workload_end_ns,10813.3
 qcc,bench_workload_start_ns,3745.6
-qcc,cell_area_um2,9880.71
+qcc,cell_area_um2,11155.9
 qcc,core_area_um2,33310.9
 qcc,die_area_um2,34306.4
 qcc,excepted_endpoints,336
 qcc,exceptions,20
-qcc,hold_slack_ns,0.001098
+qcc,hold_slack_ns,0.001035
 qcc,max_delays_ns,11.176
 qcc,period_ns,1.176
-qcc,power_mw,45.8351
-qcc,setup_slack_ns,0.006357
-qcc,synth_cells,61252
-qcc,timed_endpoints,105196
-qcc,wire_length_um,548138
+qcc,power_mw,47.1926
+qcc,setup_slack_ns,0.002772
+qcc,synth_cells,65660
+qcc,timed_endpoints,118790
+qcc,wire_length_um,594569

@@ -16,70 +16,76 @@ and clocking), `interface.rst` (ports, registers and behaviour),
 
 ## Status
 
-Signed off from an empty checkout. Run 19 is `make signoff
-SIGNOFF_ARGS=--record` in an empty clone of `1d89c76`, which carries
-the RTL of `beaad9b` with the fixes of seven faults seen at the ports
-(an INVALIDATE answered before its EVICT left, INIT and INVALIDATE
-answered OK with completion work still inside, a cached ENABLE never
-read again, the prefetch enable dropping the queues it served, a core
-reset restarting a finished memory test, the TAP updating on the rising
-edge of `tck`, and completions refused by the write-back drain). The
-clone was moved forward twice while it ran: to `1891454` during global
-route (ECO stage and TAP port bounds), and to `629c579` after the ECO
-stage, which was then run again (its last setup round). The place,
-clock tree and global route stages read the TAP port bounds of
-`1d89c76`, whose paths have 7.6 ns of slack. The whole sign-off run
-ends SIGNOFF PASS with 28 checks passing, among them setup and hold in every mode at SS, TT and
-FF, port skew, the proof of the final netlist against the RTL (every
-one of 12,492 registers and 951 macro inputs), clock-pin slew,
-electrical, crossings, DRC, LVS, IR drop and the outline goal. `make
-checks`, `make test-dft` and `make views` pass on the same build (runs/,
-frozen outline record).
+Not signed off: the design misses the starting utilization target of
+53%, at 58.2% in the outline fixed at the RTL freeze. The whole sign-off
+run itself ends SIGNOFF PASS, and `signoff/pending` lists the miss
+(`floorplan-utilization`).
 
-The outline stays the one fixed at the RTL freeze. The fixes added 2.4%
-of cell and macro area, and run 18, which still sized the die from the
-utilization, grew it past the outline goal and failed. The starting
-utilization of the frozen outline is now 55.2%, above the 53% at which
-the outline was set, and the floorplan check now fails only a die larger
-than 53% asks for. Run 18 also missed hold at FF on three macro inputs
-(-4.4 ps) and the TAP port bounds, which the ECO stage and the SDC now
-meet.
+Run 21 is `make signoff SIGNOFF_ARGS=--record` in an empty clone of
+`8194252`, with the RTL of `60e8605`. That RTL mends two faults seen at
+the ports: INIT and INVALIDATE of an idle queue were answered RETRY for
+as long as other queues' completions went on, and an ENABLE read after
+an earlier read's store was left out of the context. The clone was moved
+forward twice while it ran: to `cf8eb80` after global route stopped on
+a router underflow (the clock-tree rules are now taken off before global
+route), and to `708e3aa` after the sign-off run failed on the slew of
+one net, for the new slew ECO stage. Make redid the stages from each
+change on. The whole sign-off run ends SIGNOFF PASS with 28 checks
+passing, among them setup and hold in every mode at SS, TT and FF, port
+skew, the proof of the final netlist against the RTL (every one of
+14,186 registers and 951 macro inputs), clock-pin slew, electrical,
+crossings, DRC, LVS, IR drop and the outline goal. `make checks` and
+`make test-dft` pass on the same build, with the floorplan check's one
+listed miss (runs/, record "Closes by queue, stores after CPL_ADVANCE"). `make views` and `signoff run
+--release` were not run on it.
 
-The margins of run 19 are small (setup +6.4 ps, hold +1.1 ps at FF), and
+The outline stays the one fixed at the RTL freeze, which the die-area
+goal of 34,500 um2 holds. The RTL changes since the freeze added about
+1,850 um2 of cells, 1,014 um2 of them in run 21's fixes, mostly the
+queue IDs of the staged runs kept in flops beside the staging macro. At
+53% the die would be about 37,600 um2. The floorplan check holds the
+53% target within 1%, and CI passes it only while `signoff/pending`
+lists the miss.
+
+The margins of run 21 are small (setup +2.8 ps, hold +1.0 ps at FF), and
 global route does not repeat exactly across machines, so a build on
 another machine can give other figures from the same commit.
 
-`signoff/pending` lists no timing item. It lists the bench's known
+Besides the utilization miss, `signoff/pending` lists the bench's known
 weaknesses and the design review's open functional rows (C9 and V4),
-each of which is stated in the Interface document.
+each of which is stated in the Interface document. It lists no timing
+item.
 
 The block is one flat level, so flat timing is the sign-off timing
 itself. The RTL was frozen at `00d5b6a`. The closure changes after it
 are recorded in runs/ (closure record) and the design review, and the
 fixes after release 1.3 in their commits.
 
-Every figure in the table comes from run 19 (flow of `629c579`, RTL of `beaad9b`).
+Every figure in the table comes from run 21 (flow of `708e3aa`, RTL of `60e8605`).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | +6.4 ps at SS in func, capture and mbist, +744.7 ps in shift; routed and extracted | sign-off run on run 19 |
-| Hold | 8 ps uncertainty, SS and FF, every mode | +1.1 ps worst at FF, +5.1 ps at TT, +13.2 ps at SS, in every mode | sign-off run on run 19 |
-| Modes | func, shift, capture, mbist | all four constrained and timed at SS, TT and FF | sign-off run on run 19 |
-| Port budgets | front end 590 ps, DMA 470 ps, AXI4-Lite 1,060 ps | in the SDC at those values, port skew 22.0 ps at SS (core_clk, limit 58.8 ps) | `constraints/interfaces.sdc`, sign-off run on run 19 |
-| Clock-pin slew | 60 ps at TT | 35.1 ps worst, none of 12,502 pins over | sign-off run on run 19 |
-| Vt mix | SLVT at most 32% of cells | 8.3% of 64,782 cells | `make checks` on run 19 |
-| Outline | 4:1 at 53% starting utilization | 370.44 x 92.61 um (34,306 um2, goal at most 34,500), the outline fixed at the RTL freeze; starting utilization 55.2% with the RTL after release 1.3, above the 53% target | floorplan check on run 19 |
-| Layers | signals M1 to M7, M8 and M9 for power | no signal wire above M7; router 0 violations, DRC clean | floorplan check and sign-off routing on run 19 |
-| Size | about 50,000 placed instances (plan), corrected to the measured count | 61,252 cells after synthesis, 65,433 after the clock tree, 68,548 after hold repair and global route; 64,782 cells and 9,881 um2 in sign-off's count | runs/ run 19 |
-| Throughput | one operation every 2 cycles, one descriptor a cycle | `op_cycles` 2.0, `desc_cycles` 1.0 with a completion for every descriptor, `aligned_desc_cycles` 1.0 | bench, `+test=workload` and `+test=prefetch`, sign-off run on run 19 |
-| Hit latency | at most 6 cycles at the pins | 5 and 6; 9 or 10 for an INVALIDATE that writes back (answered after its EVICT) | bench, `+test=hits`, sign-off run on run 19; the INVALIDATE figure from a `+test=misses` run at acdebe6 that printed the response time of four such requests, two in each issue phase, with `dma_ctx_req_ready` high |
-| MBIST | under 50,000 cycles on the routed netlist | 5,595 core cycles on the routed netlist, all eight macros; through the TAP, done seen after 5,238 cycles, one stuck bit in a macro of each type reported | sign-off gatesim `test=bist` and `make test-dft` on run 19 |
-| Scan | 16 chains, lengths within 2% | 16 chains of 776 to 778 flops (0.26%), 10 lockup latches, shift clean through the routed netlist; one launch-on-capture pattern matches the synthesized netlist, which the proof against the RTL pairs register by register | `make checks` and `make test-dft` on run 19 |
-| IR drop | 3% at 1.25 times the workload's power | 2.25% (15.7 mV) on VDD, 1.50% on VSS, at the workload power of 45.84 mW, against 2.4% | sign-off run on run 19 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.9% of branches | sign-off run on run 19 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 19 of 20 (95%) | sign-off run on run 19 |
+| Core clock, setup | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | +2.8 ps at SS in func, capture and mbist, +681.5 ps in shift; routed and extracted | sign-off run on run 21 |
+| Hold | 8 ps uncertainty, SS and FF, every mode | +1.0 ps worst at FF, +8.0 ps at TT, +6.5 ps at SS, in every mode | sign-off run on run 21 |
+| Modes | func, shift, capture, mbist | all four constrained and timed at SS, TT and FF | sign-off run on run 21 |
+| Port budgets | front end 590 ps, DMA 470 ps, AXI4-Lite 1,060 ps | in the SDC at those values, port skew 35.9 ps at SS (core_clk, limit 58.8 ps) | `constraints/interfaces.sdc`, sign-off run on run 21 |
+| Clock-pin slew | 60 ps at TT | 43.6 ps worst, none of 14,138 pins over | sign-off run on run 21 |
+| Vt mix | SLVT at most 32% of cells | 7.8% of 70,880 cells | `make checks` on run 21 |
+| Outline | 4:1 at 53% starting utilization | 370.44 x 92.61 um (34,306 um2, goal at most 34,500), the outline fixed at the RTL freeze; starting utilization 58.2%, **missed** (listed in `signoff/pending`) | floorplan check on run 21 |
+| Layers | signals M1 to M7, M8 and M9 for power | no signal wire above M7; router 0 violations, DRC clean | floorplan check and sign-off routing on run 21 |
+| Size | about 50,000 placed instances (plan), corrected to the measured count | 65,660 cells after synthesis, 70,418 after the clock tree, 74,646 after hold repair and global route; 70,880 cells and 11,156 um2 in sign-off's count | runs/ run 21 |
+| Throughput | one operation every 2 cycles, one descriptor a cycle | `op_cycles` 2.0, `desc_cycles` 1.0 with a completion for every descriptor, `aligned_desc_cycles` 1.0 | bench, `+test=workload` and `+test=prefetch`, sign-off run on run 21 |
+| Hit latency | at most 6 cycles at the pins | 5 and 6; 9 or 10 for an INVALIDATE that writes back (answered after its EVICT) | bench, `+test=hits`, sign-off run on run 21; the INVALIDATE figure from a `+test=misses` run at acdebe6 that printed the response time of four such requests, two in each issue phase, with `dma_ctx_req_ready` high |
+| MBIST | under 50,000 cycles on the routed netlist | 5,595 core cycles on the routed netlist, all eight macros; through the TAP, done seen after 5,238 cycles, one stuck bit in a macro of each type reported | sign-off gatesim `test=bist` and `make test-dft` on run 21 |
+| Scan | 16 chains, lengths within 2% | 16 chains of 879 to 880 flops (0.11%), 10 lockup latches, shift clean through the routed netlist; one launch-on-capture pattern matches the synthesized netlist, which the proof against the RTL pairs register by register | `make checks` and `make test-dft` on run 21 |
+| IR drop | 3% at 1.25 times the workload's power | 2.25% (15.7 mV) on VDD, 1.69% on VSS, at the workload power of 47.19 mW, against 2.4% | sign-off run on run 21 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.9% of branches | sign-off run on run 21 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 19 of 20 (95%) | sign-off run on run 21 |
 
 ## Releases
+
+No release follows run 21, since the design misses the starting
+utilization target.
 
 Release 1.4 is the commit tagged `qcc-1.4`. It carries the RTL of
 `beaad9b` and the flow of `629c579`, and run 19, built from an empty
@@ -131,7 +137,7 @@ Debian's `rumur`.
 | `make ci` | What `.ci/run` calls: `make test`, the flow through global placement with its constraint gate and the floorplan check (whose one failing item, the starting utilization, passes only while `signoff/pending` lists it), the check on a core raised to the 53% target (every item passes), its two failing cases (a shifted macro in that core, and an oversized core), and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, scan-flop swap, power grid and placement, with a timing report per mode in `build/flow/reports/` |
 | `make model` | The Murphi protocol models (outside CI) |
-| `make signoff` | Every stage to GDS (synthesis that keeps every register of the RTL, placement with nets above 64 loads split, scan stitch, clock tree of leaves of at most 20 flops with a clock buffer for each macro, stray flops moved to their nearest leaf or onto a leaf buffer of their own, early gated trees delayed, the chains stitched again by clock leaf with each synchronizer's stages together and each chain's ends on ungated core_clk leaves, global route with a last slew repair, detailed route, the ECO stage of threshold-flavour swaps for port-register clock arrival, slew, setup and hold, fill), the project's own checks and `make test-dft`, then the whole sign-off run; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | Every stage to GDS (synthesis that keeps every register of the RTL, placement with nets above 64 loads split, scan stitch, clock tree of leaves of at most 20 flops with a clock buffer for each macro, stray flops moved to their nearest leaf or onto a leaf buffer of their own, early gated trees delayed, the chains stitched again by clock leaf with each synchronizer's stages together and each chain's ends on ungated core_clk leaves, global route with the clock-tree rules taken off and a last slew repair, detailed route, the ECO stage of threshold-flavour swaps for port-register clock arrival, slew, setup and hold, the slew ECO stage that gives a driver still over the slew limit a stronger cell and routes its nets again, fill), the project's own checks and `make test-dft`, then the whole sign-off run; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make hold-groups` | The hold buffers of a saved stage (`FLOW_HOLD_DB`, by default `6_final.odb`) grouped by the endpoints they serve |
 | `make unit-size` | Cells of each unit from a synthesis that keeps the hierarchy (`build/flow/unit_size.txt`) |
 | `make views` | The hand-off views of the routed database in `build/views/`: GDS, abstract LEF, netlists with and without fill and taps, SPEF, each mode's constraints, Liberty models at SS, TT and FF with their port timing against the block's, and the pin order, each read back by OpenROAD or OpenSTA (`VIEWS_DB` names another database) |
