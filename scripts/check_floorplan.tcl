@@ -6,6 +6,23 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
+# starting area
+# Standard cells and macros on the scan stage's database, before the flow adds any cell,
+# taps aside. A test case that resizes the core reads it too.
+proc starting_area {build} {
+    set start [odb::dbDatabase_create]
+    odb::read_db $start $build/2_scan.odb
+    set block [[$start getChip] getBlock]
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_WELLTAP"} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return $area
+}
+
 # Test cases edit the loaded database before the checks, for example to shift a macro.
 if {[info exists ::env(FLOW_CASE)]} {
     foreach case $::env(FLOW_CASE) {
@@ -76,17 +93,7 @@ set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
 # starting utilization
-# Measured on the scan stage's database, before the flow adds any cell: standard cells and
-# macros over the core, taps aside.
-set start [odb::dbDatabase_create]
-odb::read_db $start $build/2_scan.odb
-set start_area 0.0
-foreach inst [[[$start getChip] getBlock] getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_WELLTAP"} continue
-    set start_area [expr {$start_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-set utilization [expr {100 * $start_area / $core_area}]
+set utilization [expr {100 * [starting_area $build] / $core_area}]
 result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
     [format "starting utilization %.1f%% (target %.0f%% within %.0f%%)" $utilization \
         $utilization_target $utilization_tolerance]
