@@ -175,6 +175,51 @@ Prefetch and write-back
      - A stream is being released. Its open run closes in this cycle,
        ahead of any completion taken in the same cycle
 
+Write-back and notification
+---------------------------
+
+The write-back unit hands each CPL_ADVANCE result to the notification
+unit as one run, and issues the notification unit's EVENT_STOREs as
+operations of its own source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (from write-back)
+     - Description
+   * - ``run_valid``, ``run_ready``
+     - out, in
+     - Handshake, one run per CPL_ADVANCE result
+   * - ``run_qid[11:0]``, ``run_ring_size[15:0]``
+     - out
+     - Queue and ring size
+   * - ``run_old_used[15:0]``, ``run_new_used[15:0]``
+     - out
+     - ``{used_wrap, used_idx}`` before and after the run
+   * - ``run_event[17:0]``
+     - out
+     - Event offset and flags as the run's CPL_ADVANCE read them
+   * - ``run_stored``
+     - out
+     - An EVENT_STORE of the queue was issued after the run's
+       CPL_ADVANCE, so ``run_event`` may no longer be what the context
+       holds
+   * - ``store_valid``, ``store_ready``, ``store_qid[11:0]``,
+       ``store_event[17:0]``
+     - in, out, in, in
+     - EVENT_STORE request, taken into the operation register when it
+       is free
+
+Work query
+----------
+
+INIT and INVALIDATE ask whether completion work of their queue is still
+in the block. The lookup sends its stage-2 queue as ``work_qid[11:0]`` to
+both units, and each returns ``work_busy`` registered, in stage 3. The
+lookup ORs the two as ``cpl_work_busy``. Every term compares the whole
+queue ID, so the answer never depends on other queues.
+
 Registers
 ---------
 
