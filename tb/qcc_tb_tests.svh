@@ -1989,6 +1989,7 @@
     test_enable_refresh();
     test_closing_event_read();
     test_enable_after_store();
+    test_store_beside_run();
   endtask
 
   // Two queues set up by INIT, so with ENABLE cached, close single runs
@@ -2116,6 +2117,33 @@
       fail($sformatf("%0d notifications for four runs on queues 4C0 to 4C3", count_notifications - notes));
   endtask
 
+  // event fields at rest
+  // No EVENT_STORE of the queue's runs may follow an INVALIDATE answered OK,
+  // so the context that the OK returns holds the last value stored. The READ
+  // after it fills the queue from the EVICT the INVALIDATE sent.
+  task automatic expect_event_at_rest(input int qid, input bit [17:0] expected);
+    bit [127:0] data;
+    bit [1:0] status;
+    int refusals;
+
+    refusals = 0;
+    do_op(OP_INVALIDATE, qid, '0, data, status);
+    while (status == ST_RETRY && refusals < 400) begin
+      refusals++;
+      cycles(10);
+      do_op(OP_INVALIDATE, qid, '0, data, status);
+    end
+    if (status != ST_OK)
+      fail($sformatf("queue %h: INVALIDATE answered %0d after %0d refusals", 12'(qid), status, refusals));
+    if (data[49:32] != expected)
+      fail($sformatf("queue %h: INVALIDATE answered OK after %0d refusals with event fields %h, not the last value read, %h",
+                     12'(qid), refusals, data[49:32], expected));
+    do_op(OP_READ, qid, '0, data, status);
+    if (data[49:32] != expected)
+      fail($sformatf("queue %h: READ after INVALIDATE returns event fields %h, not the last value read, %h",
+                     12'(qid), data[49:32], expected));
+  endtask
+
   // Two runs of a queue set up by INIT are notified on the cached ENABLE
   // while the driver holds DISABLE. The first run's refresh read is held
   // until the second run's CPL_ADVANCE has read the cached ENABLE, and is
@@ -2217,6 +2245,7 @@
     if (data[49:32] != enable_word)
       fail($sformatf("queue %h: READ returns event fields %h %0d cycles after the last EVENT read returned %h, which was not stored over the %h stored before it",
                      12'(qid), data[49:32], core_cycle - stored, enable_word, disable_word));
+    expect_event_at_rest(qid, enable_word);
     wait_quiet(200);
   endtask
 
@@ -2262,6 +2291,145 @@
     end
     $display("ENABLE after store behind other runs: the second run at each of 8 buffer places from used write %0d, %0d cycles",
              first, core_cycle - started);
+  endtask
+
+  // As in enable_after_store, but the first run's EVENT response is let go
+  // offset cycles after the second run's completion is offered, so that the
+  // DISABLE is stored while the second run is on its way from the
+  // completion port to the write-done buffer. The completion is offered on
+  // an edge of the given parity, because read slots come every second cycle.
+  // The transfers of that response and of the second run's used write are
+  // counted from the completion's.
+  task automatic store_beside_run(input int qid, input int offset, input int parity, output int response_at, output int write_at);
+    bit [17:0] disable_word;
+    bit [17:0] enable_word;
+    bit [63:0] word;
+    longint let_go;
+    longint taken;
+    longint limit;
+
+    disable_word = event_word(EV_DISABLE, 1, 7);
+    enable_word = event_word(EV_ENABLE, 1, 9);
+    init_queue(qid, 64, 0);
+    rings[qid].auto_complete = 0;
+    rings[qid].kick_on_refusal = 0;
+    model.set_driver_event(qid, disable_word);
+    post(qid, 1);
+    post(qid, 1);
+    kick(qid);
+    wait_delivered(qid, 2);
+    wait_quiet(40);
+
+    // first run, its refresh read held
+    dma.event_held[qid] = 1;
+    complete_chains(qid, 1, '1);
+    limit = core_cycle + 2000;
+    while (model.get(qid).reads.size() == 0) begin
+      @(posedge core_clk);
+      if (core_cycle > limit)
+        fail($sformatf("queue %h: the run notified on the cached ENABLE sent no EVENT read", 12'(qid)));
+    end
+    cycles(20);
+
+    // second run, offered 20 cycles on, and the response let go beside it
+    wb_done_latency_min = 100;
+    wb_done_latency_max = 100;
+    if (core_cycle % 2 != parity)
+      @(posedge core_clk);
+    if (!rings[qid].completed(word))
+      fail($sformatf("queue %h has no second chain to complete", 12'(qid)));
+    word[63] = 1;
+    fe.complete(word, 20);
+    let_go = core_cycle + 20 + offset;
+    taken = -1;
+    response_at = -1000;
+    write_at = -1000;
+    limit = core_cycle + 2000;
+    while (response_at == -1000 || write_at == -1000) begin
+      @(posedge core_clk);
+      if (core_cycle == let_go)
+        dma.event_held.delete(qid);
+      if (taken < 0 && fe_cpl_valid && fe_cpl_ready)
+        taken = core_cycle;
+      if (dma_ctx_rsp_valid && dma_ctx_rsp_ready && dma_ctx_rsp_op == CTX_EVENT && dma_ctx_rsp_qid == 12'(qid))
+        response_at = int'(core_cycle);
+      if (dma_wb_valid && dma_wb_ready && !dma_wb_flush && dma_wb_qid == 12'(qid))
+        write_at = int'(core_cycle);
+      if (core_cycle > limit)
+        fail($sformatf("queue %h: no EVENT response of the first run or no used write of the second", 12'(qid)));
+    end
+    response_at -= int'(taken);
+    write_at -= int'(taken);
+
+    // The DMA model may take the used write on this very edge, so the
+    // write-done latency is put back two edges later.
+    limit = core_cycle + 100;
+    while (!model.get(qid).reads[0].answered || core_cycle < taken + write_at + 2) begin
+      @(posedge core_clk);
+      if (core_cycle > limit)
+        fail($sformatf("queue %h: the first EVENT read was never answered", 12'(qid)));
+    end
+    wb_done_latency_min = 6;
+    wb_done_latency_max = 20;
+    if (model.get(qid).reads[0].value != disable_word)
+      fail($sformatf("queue %h: the first EVENT read returned %h, expected %h", 12'(qid), model.get(qid).reads[0].value, disable_word));
+    if (rings[qid].reclaimed != 1)
+      fail($sformatf("queue %h: the second run's write-done came before the driver went back to ENABLE", 12'(qid)));
+    model.set_driver_event(qid, enable_word);
+
+    // refresh or decision read of the second run
+    limit = core_cycle + 2000;
+    while (model.get(qid).reads.size() < 2 || !model.get(qid).reads[1].answered) begin
+      @(posedge core_clk);
+      if (core_cycle > limit)
+        fail($sformatf("queue %h: %0d EVENT reads after two runs, or the second unanswered; expected 2",
+                       12'(qid), model.get(qid).reads.size()));
+    end
+    expect_event_at_rest(qid, enable_word);
+    wait_quiet(40);
+  endtask
+
+  // The first run's EVENT response is let go one cycle later in each step,
+  // from before the second run's CPL_ADVANCE is issued to after its used
+  // write, with the second run's completion on either read-slot phase. The
+  // used write leaves a fixed time after the run leaves the result register,
+  // so the distance from the response to it gives where the run was when the
+  // DISABLE was stored. With the response 11 cycles ahead, the store meets
+  // the run as its result is loaded, at 10 as it leaves the result register,
+  // at 9 and 8 in the second and third decision stages, and from 7 in the
+  // write-done buffer. From 12 cycles ahead, its CPL_ADVANCE is out at the
+  // core, and from 17 it has not been issued.
+  task automatic test_store_beside_run();
+    int qid;
+    int response_at;
+    int write_at;
+    int distance;
+    int steps[int];
+    longint started;
+    string text;
+
+    started = core_cycle;
+    watchdog_cycles = core_cycle + 40000;
+    for (int offset = -5; offset <= 9; offset++)
+      for (int parity = 0; parity < 2; parity++) begin
+        qid = 'h520 + 2 * offset + parity;
+        store_beside_run(qid, offset, parity, response_at, write_at);
+        distance = write_at - response_at;
+        steps[distance]++;
+        $display("queue %h: EVENT response of the first run %0d cycles and used write of the second %0d cycles after its completion",
+                 12'(qid), response_at, write_at);
+      end
+
+    text = "";
+    foreach (steps[d])
+      text = {text, $sformatf(" %0d:%0d", d, steps[d])};
+    $display("ENABLE after a store beside the second run: steps by cycles from EVENT response to used write%s, %0d cycles",
+             text, core_cycle - started);
+    for (distance = 7; distance <= 12; distance++)
+      if (!steps.exists(distance))
+        fail($sformatf("no step of the sweep put the EVENT response %0d cycles ahead of the second run's used write", distance));
+    if (!steps.last(distance) || distance < 17)
+      fail($sformatf("no step of the sweep put the EVENT response 17 or more cycles ahead of the second run's used write; the most was %0d", distance));
   endtask
 
   // registers
