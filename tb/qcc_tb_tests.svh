@@ -1525,6 +1525,93 @@
         fail($sformatf("queue %h: %0d of %0d descriptors delivered", queues[i], rings[queues[i]].delivered, rings[queues[i]].posted));
   endtask
 
+  // first read of each queue and slot while the turn check watches
+  localparam int TURN_WINDOW = 8000;
+  bit turn_watch = 0;
+  longint turn_reads[int];
+
+  always @(posedge core_clk)
+    if (turn_watch && dma_pf_req_valid && dma_pf_req_ready && !dma_pf_req_flush
+        && !turn_reads.exists(ring_key(dma_pf_req_qid, dma_pf_req_slot)))
+      turn_reads[ring_key(dma_pf_req_qid, dma_pf_req_slot)] = core_cycle;
+
+  // Sixteen streams and seventeen queues that never run dry, so exactly one
+  // queue waits and each forced release hands its stream to the queue
+  // released before it. With streams taken in turn by stream number, the
+  // queues then come back in an order that repeats every 17, whatever the
+  // first mapping of queues to streams.
+  task automatic prefetch_force_turns();
+    int queues[$];
+    bit [15:0] saved[int];
+    int saves[$];
+    int returns[longint];
+    int order[$];
+    longint stop;
+    longint last_sweep;
+    bit [127:0] data;
+    bit [1:0] status;
+    for (int i = 0; i < 17; i++) begin
+      queues.push_back('h400 + i * 3);
+      init_queue(queues[$], 4096, 1);
+      rings[queues[$]].auto_complete = 0;
+      rings[queues[$]].auto_post = 1;
+      rings[queues[$]].keep_ahead = 64;
+      rings[queues[$]].kick_interval = 100;
+      saved[queues[$]] = rings[queues[$]].base;
+    end
+    turn_reads.delete();
+    turn_watch = 1;
+    fe.auto_enable = 1;
+
+    // READs sweep the queues for new saves
+    stop = core_cycle + TURN_WINDOW;
+    do begin
+      last_sweep = core_cycle;
+      foreach (queues[i]) begin
+        do_op(OP_READ, queues[i], '0, data, status);
+        if (data[15:0] != saved[queues[i]]) begin
+          saved[queues[i]] = data[15:0];
+          saves.push_back(ring_key(12'(queues[i]), data[14:0]));
+        end
+      end
+    end while (core_cycle < stop);
+    cycles(1000);
+    turn_watch = 0;
+
+    // A READ returns the position of the last PF_SAVE, and the next binding
+    // of the queue reads first from exactly that slot, which no earlier read
+    // of the queue covered. Returns are kept up to the start of the last
+    // sweep, which saw every save made before it.
+    foreach (saves[i])
+      if (!turn_reads.exists(saves[i]))
+        fail($sformatf("queue %h saved slot %0d but never read from it again", 12'(saves[i] / 32768), saves[i] % 32768));
+      else if (turn_reads[saves[i]] < last_sweep)
+        returns[turn_reads[saves[i]]] = saves[i] / 32768;
+    foreach (returns[cycle])
+      order.push_back(returns[cycle]);
+
+    $display("forced releases: %0d returns seen in %0d cycles", order.size(), TURN_WINDOW);
+
+    // A stream still in its first burst is passed over, which can happen
+    // in the first round only, so the first two rounds are not compared.
+    if (order.size() < 4 * 17)
+      fail($sformatf("only %0d forced releases came back in %0d cycles, too few to check their turns", order.size(), TURN_WINDOW));
+    for (int k = 2 * 17; k < order.size(); k++)
+      if (order[k] != order[k - 17]) begin
+        fail($sformatf("return %0d of %0d went to queue %h, but 17 returns earlier it went to queue %h, so the streams were not released in turn",
+                       k, order.size(), 12'(order[k]), 12'(order[k - 17])));
+        break;
+      end
+
+    foreach (queues[i])
+      rings[queues[i]].auto_post = 0;
+    foreach (queues[i])
+      wait_delivered(queues[i], rings[queues[i]].posted);
+    fe.auto_enable = 0;
+    wait_answers();
+    wait_quiet(400);
+  endtask
+
   task automatic test_prefetch();
     int queues[$];
     int streams;
@@ -1542,6 +1629,7 @@
 
     prefetch_aligned();
     prefetch_service();
+    prefetch_force_turns();
     prefetch_served_most();
 
     // Bind 16 queues and keep a 17th ready. Post counts that are not
