@@ -233,11 +233,13 @@ result [expr {$max_level > 0 && $max_level <= $top_level}] "signal routing stops
 # The routed wires themselves are held to the top layer by the sign-off routing check.
 
 # threshold mix
+# Fill and decaps are left out, as in check_vt.tcl: the routed database holds some
+# 360,000 of them, and the SLVT fill among them would be counted.
 set counted 0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     incr counted
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
