@@ -93,10 +93,10 @@ Units
      - 10,000
      - see below
 
-The run 20 column comes from a synthesis that keeps each unit's hierarchy
-(``make unit-size``) of the RTL that run 21 laid out, and adds up to
+The run 21 column comes from a synthesis that keeps each unit's hierarchy
+(``make unit-size``) of the RTL that runs 21 and 22 laid out, and adds up to
 75,912 cells. The flat synthesis that the flow places merges logic
-across the units and gives 65,668 cells for the same RTL, so the column
+across the units and gives 65,660 cells for the same RTL, so the column
 gives each unit's share rather than its placed count. The queue IDs of
 the staged runs (see Prefetch) take about 4,100 of
 the write-back unit's cells.

@@ -263,7 +263,20 @@ stages 8, and detailed routing 14 from run 7 on.
      - 0
      - 0 router; 0 in GDS beyond stock
      - 11,156 after routing
-     - 65,668 after synthesis, 74,646 after global route
+     - 65,660 after synthesis, 74,646 after global route
+   * - 22
+     - ``60e8605``, empty checkout of ``bc1665f`` (run 21's RTL and flow);
+       sign-off run on ``06d127e`` (bench only)
+     - every stage to GDS and the whole sign-off run: SIGNOFF PASS
+     - +41.6 at placement, -182.6 before global route repair, -30.6
+       after its last slew repair, -0.6 before the timing ECO, +2.2
+       sign-off
+     - -27,232 before global route repair, 0 sign-off
+     - +4.1 after global route, +2.4 sign-off (FF)
+     - 0
+     - 0 router; 0 in GDS beyond stock
+     - 11,163 after routing
+     - 65,660 after synthesis, 74,726 after global route
 
 Records:
 
@@ -299,3 +312,6 @@ Records:
 * ``15_own_work.rst``: runs 20 and 21, closes judged by the whole queue
   ID, stores after a run's CPL_ADVANCE, the clock-tree rules taken off
   before global route, the slew ECO stage and the utilization miss.
+* ``16_rebuild.rst``: run 22, run 21's design rebuilt from an empty
+  checkout on another machine, with the new bench steps in its sign-off
+  run.
