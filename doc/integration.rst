@@ -201,6 +201,12 @@ the logic that it serves, so it takes only 1 to 15 um of its edge. A
 neighbour that places its own pins in the same order, facing these,
 connects to the block without crossings.
 
+The 84 output bits that never change (82 of ``dma_wb_data`` and bit 0
+of ``axil_bresp`` and ``axil_rresp``) are held low by one tie cell. In
+run 22 that net reaches all 84 pins on both long edges, with 42 fF of
+wire, so its slew is several nanoseconds. That slew carries no value,
+because the pins never toggle.
+
 .. include:: pin_order.rst
 
 Port timing

@@ -78,5 +78,13 @@ two survivors are listed in ``signoff/pending``.
 
 What was not run or not traced: ``make views`` and ``signoff run
 --release`` (the design is not signed off while the utilization target
-is missed). The timing ECO's own count of 82 pins over 320 ps, against
-sign-off's 0, was not traced to its pins.
+is missed).
+
+The timing ECO prints 82 pins over 320 ps, against sign-off's 0. Read
+again on the ECO's database and extraction, all 82 are ``dma_wb_data``
+output ports (3.4 to 3.8 ns). They are bits that the design holds
+constant, listed among the constant outputs in the sign-off
+configuration, and they share one tie-low net of 42 fF with the two
+constant AXI4-Lite response bits. Their slew changes no value, so the
+ECO's count is left as it is. The Integration document states the shared
+net.
