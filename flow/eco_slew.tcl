@@ -22,8 +22,8 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # pins over the limit
-# The kit's limit is 320 ps. Ports are left out, since the only ones over it are the
-# constant used-descriptor bits, whose tie cells drive nothing else.
+# The kit's limit is 320 ps. Ports are left out, since each one is driven by a port
+# buffer or by a tie cell of its own next to it.
 proc slew_violators {limit} {
     set_max_transition $limit [current_design]
     sta::redirect_string_begin

@@ -39,6 +39,15 @@ set_max_fanout 64 [current_design]
 # port buffers
 # Synthesis buffers are removed first and the resizer rebuilds what the placement needs.
 remove_buffers
+
+# tie cells
+# Synthesis leaves one tie-low cell, and with its buffers removed its net reached all
+# 84 constant output pins on both long edges: 42 fF of wire and several nanoseconds of
+# slew at the neighbours' inputs. Each load gets a tie of its own, which global
+# placement puts next to it.
+set tie_cell [lindex [get_lib_cells TIELOx1_ASAP7_75t_L] 0]
+repair_tie_fanout -separation 0 [get_name [get_property $tie_cell library]]/TIELOx1_ASAP7_75t_L/L
+
 buffer_ports -inputs -outputs
 global_connect
 
