@@ -36,7 +36,7 @@ tree from the pins, so the chip must deliver the two clocks to the pins
 with aligned edges, as it does for any pair of synchronous clocks. Both
 functional clocks run at 100 MHz from the same pins during scan shift.
 
-The block's own trees, in run 22, are given below. The latency is the
+The block's own trees, in run 23, are given below. The latency is the
 mean arrival at the registers from the clock pin, and the top must
 balance its own trees to it. The port skew is the largest distance of a
 port register's arrival from that mean.
@@ -50,25 +50,25 @@ port register's arrival from that mean.
      - Latency FF (ps)
      - Port skew SS (ps)
    * - ``core_clk``
-     - 368.8
-     - 275.5
-     - 226.2
-     - 21.4 (limit 58.8)
+     - 350.4
+     - 264.9
+     - 220.1
+     - 30.6 (limit 58.8)
    * - ``reg_clk``
-     - 397.4
-     - 292.5
-     - 231.6
-     - 4.5 (limit 117.6)
+     - 378.9
+     - 282.1
+     - 225.9
+     - 3.3 (limit 117.6)
    * - ``tck``
-     - 115.1
-     - 85.0
-     - 68.4
-     - 4.1
+     - 116.4
+     - 85.9
+     - 69.1
+     - 3.1
 
-Sign-off's clock-skew figure (``clock_skew_ns``) reads 93.0 ps. Each
+Sign-off's clock-skew figure (``clock_skew_ns``) reads 83.2 ps. Each
 macro takes its clock from a buffer of its own, fed next to
 the leaf buffer nearest to it, so the macros see about the flops'
-insertion delay. The worst clock-pin slew of a register is 43.4 ps at TT
+insertion delay. The worst clock-pin slew of a register is 39.3 ps at TT
 against 60 ps.
 
 Resets
@@ -202,10 +202,8 @@ neighbour that places its own pins in the same order, facing these,
 connects to the block without crossings.
 
 The 84 output bits that never change (82 of ``dma_wb_data`` and bit 0
-of ``axil_bresp`` and ``axil_rresp``) are held low by one tie cell. In
-run 22 that net reaches all 84 pins on both long edges, with 42 fF of
-wire, so its slew is several nanoseconds. That slew carries no value,
-because the pins never toggle.
+of ``axil_bresp`` and ``axil_rresp``) are held low, each by a tie cell
+of its own next to its pin.
 
 .. include:: pin_order.rst
 
@@ -259,17 +257,17 @@ in two rows at the centre line plus and minus 25 um, as the sign-off
 analysis assumes. The abstract carries the M8 and M9 straps as supply
 pins, so the top's grid can join them anywhere.
 
-In run 22 the sustained workload (``+test=workload``, 7,068 ns at TT,
-with a completion for every descriptor) draws 47.20 mW, of which
-28.34 mW is the eight macros, 6.74 mW the clock trees and 1.15 mW
+In run 23 the sustained workload (``+test=workload``, 7,068 ns at TT,
+with a completion for every descriptor) draws 47.14 mW, of which
+28.35 mW is the eight macros, 6.69 mW the clock trees and 1.15 mW
 leakage. The drop limit is 3% at 1.25 times the
 workload's power, which is 2.4% at the workload's power itself. The
-block's own drop, fed from the bumps as above, is 2.25% (15.7 mV) on VDD
-at ``u_cpl.u_ram`` and 1.70% on VSS. Scaled to 1.25 times the power, VDD
-drops 2.81%, which leaves 0.19% of the 3% for the top's grid between the
+block's own drop, fed from the bumps as above, is 2.24% (15.7 mV) on VDD
+at ``u_cpl.u_ram`` and 1.51% on VSS. Scaled to 1.25 times the power, VDD
+drops 2.80%, which leaves 0.20% of the 3% for the top's grid between the
 bumps and the block's M9 straps. The SRAM macros have only a typical
 view in the kit, so their power, and the drop and total that rest on it,
-are estimates. That view gives the eight macros 28.34 mW, well above the
+are estimates. That view gives the eight macros 28.35 mW, well above the
 8.2 mW of the planning assumption (1.2 mW for each 256x128 macro and
 0.5 mW for each smaller one), so the drop above errs high.
 
@@ -335,13 +333,13 @@ Not done by the block
 Open items
 ----------
 
-The whole sign-off run on run 22, built from an empty checkout, ends
+The whole sign-off run on run 23, built from an empty checkout, ends
 SIGNOFF PASS, and ``signoff/pending`` lists no timing item. Its margins
-are small (setup +2.2 ps at SS, hold +2.4 ps at FF). The block is not
+are small (setup +5.2 ps at SS, hold +2.9 ps at FF). The block is not
 signed off, because it misses the starting utilization target (58.2%
 against 53% in the outline fixed at the RTL freeze), which
 ``signoff/pending`` lists. The outline and the die-area goal are
-unchanged. Every figure in this document is run 22's.
+unchanged. Every figure in this document is run 23's.
 
 ``signoff/pending`` also lists the bench's known weaknesses, each with
 what it leaves unchecked.

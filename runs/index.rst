@@ -277,6 +277,20 @@ stages 8, and detailed routing 14 from run 7 on.
      - 0 router; 0 in GDS beyond stock
      - 11,163 after routing
      - 65,660 after synthesis, 74,726 after global route
+   * - 23
+     - ``60e8605``, empty checkout of ``4949444`` (a tie cell for each
+       constant output)
+     - every stage to GDS and the whole sign-off run: SIGNOFF PASS
+     - +38.1 at placement, -49.0 before global route repair, -19.8
+       after its last slew repair, +2.9 before the timing ECO, +5.2
+       sign-off
+     - -18,450 before global route repair, 0 sign-off
+     - +3.0 after global route, -2.3 before the timing ECO, +2.9
+       sign-off (FF)
+     - 0
+     - 0 router; 0 in GDS beyond stock
+     - 11,157 after routing
+     - 65,660 after synthesis, 74,732 after global route
 
 Records:
 
@@ -312,6 +326,6 @@ Records:
 * ``15_own_work.rst``: runs 20 and 21, closes judged by the whole queue
   ID, stores after a run's CPL_ADVANCE, the clock-tree rules taken off
   before global route, the slew ECO stage and the utilization miss.
-* ``16_rebuild.rst``: run 22, run 21's design rebuilt from an empty
-  checkout on another machine, with the new bench steps in its sign-off
-  run.
+* ``16_rebuild.rst``: runs 22 and 23, run 21's design rebuilt from an
+  empty checkout on another machine, the constant outputs on one tie
+  net, and a tie cell for each of them.

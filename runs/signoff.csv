@@ -10,16 +10,16 @@ qcc,bench_prefetch_desc_cycles,1
 qcc,bench_prefetch_streams,16
 qcc,bench_workload_end_ns,10813.3
 qcc,bench_workload_start_ns,3745.6
-qcc,cell_area_um2,11163.5
+qcc,cell_area_um2,11157.4
 qcc,core_area_um2,33310.9
 qcc,die_area_um2,34306.4
 qcc,excepted_endpoints,336
 qcc,exceptions,20
-qcc,hold_slack_ns,0.002436
+qcc,hold_slack_ns,0.002926
 qcc,max_delays_ns,11.176
 qcc,period_ns,1.176
-qcc,power_mw,47.2006
-qcc,setup_slack_ns,0.002235
+qcc,power_mw,47.1387
+qcc,setup_slack_ns,0.005188
 qcc,synth_cells,65660
-qcc,timed_endpoints,118790
-qcc,wire_length_um,594995
+qcc,timed_endpoints,118798
+qcc,wire_length_um,589883
