@@ -49,6 +49,14 @@ package qcc_tb_pkg;
     return int'(qid) * 32768 + int'(slot);
   endfunction
 
+  function automatic bit [11:0] ring_key_qid(int key);
+    return 12'(key / 32768);
+  endfunction
+
+  function automatic bit [14:0] ring_key_slot(int key);
+    return 15'(key % 32768);
+  endfunction
+
   function automatic bit [127:0] ring_read(bit [11:0] qid, bit [14:0] slot);
     return ring_memory.exists(ring_key(qid, slot)) ? ring_memory[ring_key(qid, slot)] : '0;
   endfunction

@@ -1342,6 +1342,26 @@
                      qid, data[14:0], data[15], rings[qid].delivered, expected[14:0], expected[15]));
   endtask
 
+  // queue whose driver never runs dry
+  task automatic steady_queue(input int qid, input int ring);
+    init_queue(qid, ring, 1);
+    rings[qid].auto_complete = 0;
+    rings[qid].auto_post = 1;
+    rings[qid].keep_ahead = 64;
+    rings[qid].kick_interval = 100;
+  endtask
+
+  // drivers stop posting, and every posted descriptor is delivered
+  task automatic drain_queues(input int queues[$]);
+    foreach (queues[i])
+      rings[queues[i]].auto_post = 0;
+    foreach (queues[i])
+      wait_delivered(queues[i], rings[queues[i]].posted);
+    fe.auto_enable = 0;
+    wait_answers();
+    wait_quiet(400);
+  endtask
+
   // More queues than streams, with drivers that never run dry, and two
   // queues whose drivers post one batch. Every queue must be served within
   // the service bound, and the batches must be delivered whole although
@@ -1359,11 +1379,7 @@
     bit [1:0] status;
     for (int i = 0; i < 21; i++) begin
       steady.push_back('h700 + i * 5);
-      init_queue(steady[$], 4096, 1);
-      rings[steady[$]].auto_complete = 0;
-      rings[steady[$]].auto_post = 1;
-      rings[steady[$]].keep_ahead = 64;
-      rings[steady[$]].kick_interval = 100;
+      steady_queue(steady[$], 4096);
     end
     for (int i = 0; i < 2; i++) begin
       batches.push_back('h780 + i * 5);
@@ -1478,11 +1494,7 @@
     fe_desc_hold = 1;
     for (int i = 0; i < 16; i++) begin
       queues.push_back('h200 + i * 3);
-      init_queue(queues[$], 1024, 1);
-      rings[queues[$]].auto_complete = 0;
-      rings[queues[$]].auto_post = 1;
-      rings[queues[$]].keep_ahead = 64;
-      rings[queues[$]].kick_interval = 100;
+      steady_queue(queues[$], 1024);
     end
     fe.auto_enable = 1;
     limit = core_cycle + 3000;
@@ -1513,13 +1525,7 @@
     if (aligned_held == 0)
       fail("sixteen aligned streams never held dma_pf_rsp_ready low, so no descriptor was held back");
 
-    foreach (queues[i])
-      rings[queues[i]].auto_post = 0;
-    foreach (queues[i])
-      wait_delivered(queues[i], rings[queues[i]].posted);
-    fe.auto_enable = 0;
-    wait_answers();
-    wait_quiet(400);
+    drain_queues(queues);
     foreach (queues[i])
       if (rings[queues[i]].delivered != rings[queues[i]].posted)
         fail($sformatf("queue %h: %0d of %0d descriptors delivered", queues[i], rings[queues[i]].delivered, rings[queues[i]].posted));
@@ -1552,11 +1558,7 @@
     bit [1:0] status;
     for (int i = 0; i < 17; i++) begin
       queues.push_back('h400 + i * 3);
-      init_queue(queues[$], 4096, 1);
-      rings[queues[$]].auto_complete = 0;
-      rings[queues[$]].auto_post = 1;
-      rings[queues[$]].keep_ahead = 64;
-      rings[queues[$]].kick_interval = 100;
+      steady_queue(queues[$], 4096);
       saved[queues[$]] = rings[queues[$]].base;
     end
     turn_reads.delete();
@@ -1584,9 +1586,9 @@
     // sweep, which saw every save made before it.
     foreach (saves[i])
       if (!turn_reads.exists(saves[i]))
-        fail($sformatf("queue %h saved slot %0d but never read from it again", 12'(saves[i] / 32768), saves[i] % 32768));
+        fail($sformatf("queue %h saved slot %0d but never read from it again", ring_key_qid(saves[i]), ring_key_slot(saves[i])));
       else if (turn_reads[saves[i]] < last_sweep)
-        returns[turn_reads[saves[i]]] = saves[i] / 32768;
+        returns[turn_reads[saves[i]]] = ring_key_qid(saves[i]);
     foreach (returns[cycle])
       order.push_back(returns[cycle]);
 
@@ -1603,13 +1605,7 @@
         break;
       end
 
-    foreach (queues[i])
-      rings[queues[i]].auto_post = 0;
-    foreach (queues[i])
-      wait_delivered(queues[i], rings[queues[i]].posted);
-    fe.auto_enable = 0;
-    wait_answers();
-    wait_quiet(400);
+    drain_queues(queues);
   endtask
 
   task automatic test_prefetch();
