@@ -36,23 +36,25 @@ build, with the floorplan check's one listed miss (runs/, record
 output"). `make views` and `signoff run --release` were not run on it.
 
 The same RTL was laid out in run 21, and in run 22 with the flow of
-`bc1665f` on another machine. Run 23 differs from run 22 only in the
-placement stage, which gives each constant output a tie cell of its own
-next to its pin. In runs 21 and 22 one tie net reached all 84 constant
-outputs on both long edges.
+`bc1665f` on another machine. Run 23's flow differs from run 22's in the
+placement stage alone, which gives each constant output a tie cell of
+its own next to its pin, and in a comment of the slew ECO stage. In runs
+21 and 22 one tie net reached all 84 constant outputs on both long
+edges. The commits after `4949444` change documents, runs/ and the
+bench's tasks (`fd5a381`, after which `make test` gives the same
+prefetch figures), and no input of a flow stage.
 
 The outline stays the one fixed at the RTL freeze, which the die-area
 goal of 34,500 um2 holds. The RTL changes since the freeze added about
-1,850 um2 of cells, 1,014 um2 of them in the fixes that runs 21 to 23 lay out, mostly the
-queue IDs of the staged runs kept in flops beside the staging macro. At
-53% the die would be about 37,600 um2. The floorplan check holds the
-53% target within 1%, and CI passes it only while `signoff/pending`
-lists the miss.
+1,850 um2 of cells, 1,014 um2 of them in the fixes that runs 21 to 23
+lay out, mostly the queue IDs of the staged runs kept in flops beside
+the staging macro. At 53% the die would be about 37,600 um2. The
+floorplan check holds the 53% target within 1%, and CI passes it only
+while `signoff/pending` lists the miss.
 
 The margins are small (run 23: setup +5.2 ps, hold +2.9 ps at FF), and
-global route does not repeat exactly across
-machines, so a build on another machine can give other figures from the
-same commit.
+global route does not repeat exactly across machines, so a build on
+another machine can give other figures from the same commit.
 
 Besides the utilization miss, `signoff/pending` lists the bench's known
 weaknesses and the design review's open functional rows (C9 and V4),
