@@ -1473,6 +1473,28 @@
 
   // cycles with a beat held back on dma_pf_rsp_ while aligned streams drain
   localparam int ALIGNED_TRANSFERS = 2048;
+
+  // The prefetch run starts with a core reset taken once four descriptors
+  // of one queue, two in each bank, have passed through the three-entry
+  // write buffers (Specification, Write buffer), so the reset meets both
+  // buffers part-way round. Every later step compares each descriptor with
+  // the ring, where a buffer that does not start again from its first
+  // entry shows as descriptors lost or taken from another queue.
+  task automatic prefetch_after_reset();
+    init_queue('h7F1, 64, 1);
+    rings['h7F1].auto_complete = 0;
+    for (int k = 0; k < 4; k++)
+      post('h7F1, 1);
+    kick('h7F1);
+    wait_delivered('h7F1, 4);
+    wait_quiet(100);
+    core_reset_begin();
+    cycles(8);
+    core_reset_end();
+    wait_ready();
+    rings.delete('h7F1);
+  endtask
+
   bit aligned_watch = 0;
   int aligned_held = 0;
 
@@ -1623,6 +1645,7 @@
     longint limit;
     watchdog_cycles = 100000;
 
+    prefetch_after_reset();
     prefetch_aligned();
     prefetch_service();
     prefetch_force_turns();
