@@ -742,8 +742,8 @@ becomes one operation of the lookup pipeline. The pipeline issues at most
 one operation every two cycles. When sources compete, fill replays go
 first, then completion operations, then prefetch operations, then
 front-end requests. A front-end request or prefetch operation that has
-waited for four issue slots takes the next one that no replay claims,
-and the front-end request goes first when both have waited that long. A
+been passed over in three issue slots takes the next one that no replay
+claims, and the front-end request goes first when both are due. A
 PF_SAVE or PF_BIND therefore issues within five slots of being offered
 while no replay is pending. While a replay waits for room in its result
 queue, only fills issue.

@@ -235,8 +235,8 @@ Arbitration and order
 
 The arbiter serves fill replays from the miss unit first, then completion
 operations, then prefetch operations, then front-end requests. A
-front-end request that has waited for four issue slots takes the next
-one, so the front end always gets at least one issue slot in four.
+front-end request that has been passed over in three issue slots takes
+the fourth, so the front end always gets at least one issue slot in four.
 Prefetch operations age the same way, with the front end first when both
 are due. Without that, completions offered in every slot would hold a
 forced release's PF_SAVE, and every queue on the wait list behind it, for

@@ -60,6 +60,9 @@ module qcc_tb_fe (
   bit [127:0] answer[256];
   bit [1:0] answer_status[256];
 
+  // cycles from the transfer of each request to the rise of its fe_rsp_valid
+  int answer_latency[256];
+
   int latency_min = 1000;
   int latency_max = 0;
 
@@ -95,6 +98,7 @@ module qcc_tb_fe (
       answered[i] = 1;
       answer[i] = '0;
       answer_status[i] = '0;
+      answer_latency[i] = 0;
       sent_kick[i] = 0;
       repeat_kick[i] = 0;
     end
@@ -339,6 +343,7 @@ module qcc_tb_fe (
       answered[tag] = 1;
       answer[tag] = fe_rsp_data;
       answer_status[tag] = fe_rsp_status;
+      answer_latency[tag] = int'(response_since - sent_cycle[tag]) - 1;
       in_flight--;
       if (closes(sent_op[tag])) begin
         count_down(closing_sent, fe_rsp_qid);

@@ -221,6 +221,8 @@
     end
     wait_answers();
     calm_ports();
+
+    hits_beside_flood('h0F3, queues[0]);
   endtask
 
   // misses
@@ -505,6 +507,47 @@
       post(qid, 1);
     kick(qid);
     wait_delivered(qid, 400);
+  endtask
+
+  // Completions of a flood queue are offered in most issue slots while
+  // READs of a cached queue come one at a time. A front-end request that
+  // has been passed over in three issue slots takes the next one that no
+  // replay claims (Interface, Operations and order), and no replay is
+  // pending here, so each READ raises fe_rsp_valid at most three slots
+  // of two cycles after the six-cycle hit limit.
+  localparam int FLOOD_READ_LIMIT = 6 + 2 * 3;
+
+  task automatic hits_beside_flood(input int flood, input int qid);
+    bit [7:0] tag;
+    int latency;
+    int most;
+    int waited;
+    flood_prepare(flood);
+    complete_chains(flood, 400, '1);
+    cycles(40);
+    most = 0;
+    waited = 0;
+    for (int i = 0; i < 16; i++) begin
+      tag = fe.send(OP_READ, 12'(qid), '0, 0);
+      wait_answer(tag);
+      latency = fe.answer_latency[tag];
+      if (latency > FLOOD_READ_LIMIT)
+        fail($sformatf("a READ of queue %h beside a completion flood raised fe_rsp_valid %0d cycles after its transfer, limit %0d",
+                       12'(qid), latency, FLOOD_READ_LIMIT));
+      if (latency > most)
+        most = latency;
+      if (latency > 6)
+        waited++;
+      cycles(1 + i % 2);
+    end
+    if (fe.completions.size() == 0)
+      fail("the completion flood had ended before the last READ beside it was answered");
+    if (waited == 0)
+      fail("no READ beside the completion flood waited longer than an uncontended hit");
+    $display("READs beside a completion flood: %0d of 16 waited longer than an uncontended hit, at most %0d cycles",
+             waited, most);
+    wait_reclaimed(flood, 400);
+    wait_quiet(200);
   endtask
 
   // the stream of a queue delivers three descriptors, then starts its empty poll
