@@ -330,9 +330,10 @@ module qcc_tb_fe (
     if (fe_rsp_valid && fe_rsp_ready) begin
       tag = fe_rsp_tag;
       model.response(fe_rsp_qid, tag, fe_rsp_status, fe_rsp_data);
+      latency = int'(response_since - sent_cycle[tag]) - 1;
+      answer_latency[tag] = latency;
       if (sent_isolated[tag]) begin
-        latency = int'(response_since - sent_cycle[tag]) - 1;
-        if (latency < 5 || latency > 6)
+        if (latency < HIT_LATENCY_MIN || latency > HIT_LATENCY_LIMIT)
           fail($sformatf("uncontended hit on queue %h (tag %h) raised fe_rsp_valid %0d cycles after its transfer", fe_rsp_qid, tag, latency));
         if (latency < latency_min)
           latency_min = latency;
@@ -343,7 +344,6 @@ module qcc_tb_fe (
       answered[tag] = 1;
       answer[tag] = fe_rsp_data;
       answer_status[tag] = fe_rsp_status;
-      answer_latency[tag] = int'(response_since - sent_cycle[tag]) - 1;
       in_flight--;
       if (closes(sent_op[tag])) begin
         count_down(closing_sent, fe_rsp_qid);

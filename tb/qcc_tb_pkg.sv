@@ -214,6 +214,12 @@ package qcc_tb_pkg;
     count_refused = 0;
   endfunction
 
+  // An uncontended hit raises fe_rsp_valid five or six cycles after its
+  // transfer, depending on the phase of the read slot (Interface, Front-end
+  // responses); six cycles is the limit.
+  localparam int HIT_LATENCY_MIN = 5;
+  localparam int HIT_LATENCY_LIMIT = 6;
+
   // Turns on fe_desc_. A descriptor waits from its accepted dma_pf_rsp_ beat
   // until it first shows on fe_desc_, and meanwhile every other queue may
   // show up at most DESC_TURNS_MOST times.

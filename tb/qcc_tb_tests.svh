@@ -515,7 +515,7 @@
   // replay claims (Interface, Operations and order), and no replay is
   // pending here, so each READ raises fe_rsp_valid at most three slots
   // of two cycles after the six-cycle hit limit.
-  localparam int FLOOD_READ_LIMIT = 6 + 2 * 3;
+  localparam int FLOOD_READ_LIMIT = HIT_LATENCY_LIMIT + 2 * 3;
 
   task automatic hits_beside_flood(input int flood, input int qid);
     bit [7:0] tag;
@@ -536,7 +536,7 @@
                        12'(qid), latency, FLOOD_READ_LIMIT));
       if (latency > most)
         most = latency;
-      if (latency > 6)
+      if (latency > HIT_LATENCY_LIMIT)
         waited++;
       cycles(1 + i % 2);
     end
