@@ -42,10 +42,10 @@ its own next to its pin, and in a comment of the slew ECO stage. In runs
 21 and 22 one tie net reached all 84 constant outputs on both long
 edges. The commits after `4949444` change documents, runs/ and the
 bench, and no input of a flow stage. The bench changes are shared tasks
-(`fd5a381`), a core reset at the start of the prefetch run (`435f9c0`)
-and READs beside a completion flood at the end of the hits run
-(`dac749b`). After them `make test` gives the same prefetch figures and
-hit latencies.
+(`fd5a381`), a core reset at the start of the prefetch run (`435f9c0`),
+READs beside a completion flood at the end of the hits run
+(`dac749b`) and a named hit-latency limit (`12e1beb`). After them
+`make test` gives the same prefetch figures and hit latencies.
 
 The outline stays the one fixed at the RTL freeze, which the die-area
 goal of 34,500 um2 holds. The RTL changes since the freeze added about
